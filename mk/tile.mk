@@ -56,7 +56,7 @@ $(TILE_BUILD)/3_pdn.odb: $(TILE_BUILD)/3_pdn.stamp
 
 # placement, chains and placed timing
 $(TILE_BUILD)/4_place.stamp: $(TILE_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< flow/smem_tile/place.tcl flow/scan/stitch.tcl $(TILE_SETUP) $(TILE_SDC), \
+	$(call stamp,$< flow/smem_tile/place.tcl flow/scan/chains.tcl $(TILE_SETUP) $(TILE_SDC), \
 	  $(PLACE_ROUTE_VERSION))
 
 $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/4_place.stamp
@@ -67,7 +67,7 @@ $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v: $(TILE_BUILD)/4_place.odb
 
 # clock tree, routing and ECO
 $(TILE_BUILD)/5_cts.stamp: $(TILE_BUILD)/4_place.odb FORCE
-	$(call stamp,$< flow/smem_tile/cts.tcl flow/smem_tile/clocks.tcl $(TILE_SETUP) $(TILE_SDC) \
+	$(call stamp,$< flow/smem_tile/cts.tcl flow/smem_tile/clocks.tcl flow/scan/chains.tcl $(TILE_SETUP) $(TILE_SDC) \
 	  $(TILE_TT_LIBS) $(TILE_FF_LIBS),$(PLACE_ROUTE_VERSION))
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/5_cts.stamp

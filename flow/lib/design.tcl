@@ -82,3 +82,15 @@ proc record_stage {stage {overflow -} {violations -}} {
   puts $runs "[clock format [clock seconds] -format {%Y-%m-%d %H:%M}]  $line"
   close $runs
 }
+
+# Hold repair
+# The kit's delay cells (HB*) fall under the dont-use pattern that bars
+# its weak cells. Hold repair may use them, since each does the work of two
+# or three small buffers in front of an SRAM input.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {margin} {
+  unset_dont_use $::hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_delay_cells
+}

@@ -138,6 +138,14 @@ proc report_tree_latency {corners file limit} {
       puts $report [format "%-24s %6d %-8s %+8.1f %+8.1f" $label [llength $pins] $corner $low $high]
       if {$checked && max(-$low, $high) > $limit} {
         lappend misses "$label at $corner"
+        set mean [dict get $means $corner]
+        foreach pin $pins {
+          set name [get_full_name $pin]
+          set offset [expr {[dict get $arrivals $corner $name] - $mean}]
+          if {abs($offset) > $limit} {
+            lappend outliers [format "  %+8.1f %s at %s" $offset $name $corner]
+          }
+        }
       }
     }
   }
@@ -148,6 +156,10 @@ proc report_tree_latency {corners file limit} {
     if {max(abs($rise - $mean), abs($fall - $mean)) > $limit} {
       lappend misses "clk_mac at $corner"
     }
+  }
+  if {[info exists outliers]} {
+    puts $report "\nover the limit of $limit ps\n"
+    puts $report [join $outliers \n]
   }
   close $report
   puts [exec cat $file]

@@ -121,6 +121,49 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 
+# late branches
+# The tree builder balances gated and deep branches only coarsely. Where
+# registers on port paths come out late, the buffer above their leaf (or
+# their clock gate) moves one level up the tree, ahead of the buffer that
+# drove it, which speeds up every leaf of that branch alike.
+set static [lmap port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in $static_inputs} continue
+  set port
+}]
+set arrivals [pin_arrivals [tree_sinks] $corners]
+set means [dict map {corner times} $arrivals { mean_of [dict values $times] }]
+set late_branches {}
+foreach pin [port_registers $static [all_outputs]] {
+  set late 0
+  dict for {corner mean} $means {
+    if {[dict get $arrivals $corner [get_full_name $pin]] - $mean > $branch_lift_limit} {
+      set late 1
+    }
+  }
+  if {!$late} continue
+  set net [[[$block findInst [get_full_name [get_property $pin instance]]] findITerm CLK] getNet]
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set parent [driver_of [[$driver findITerm A] getNet]]
+    if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+      set driver $parent
+    }
+  }
+  if {[regexp {^(ICG|BUF)} [[$driver getMaster] getName]]} {
+    dict set late_branches [$driver getName] 1
+  }
+}
+foreach name [dict keys $late_branches] {
+  set inst [$block findInst $name]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set driver [driver_of [$input getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  $input connect [[$driver findITerm A] getNet]
+  puts "clock tree: $name moved ahead of [$driver getName]"
+}
+estimate_parasitics -placement
+
 set ::clock_tree_built 1
 set means [mean_arrivals $corners]
 set best_offset inf
@@ -145,10 +188,27 @@ set_dont_touch clk_mac
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# scan chains in clock order
+# A link between two registers of one leaf needs no hold repair, so each
+# chain is stitched again leaf by leaf over the slice it had.
+source flow/scan/chains.tcl
+set slices [scan_slices $scan_chains]
+set link_buffers [scan_link_buffers [concat {*}$slices]]
+set chain_rows {}
+set chain 0
+foreach slice $slices {
+  set order [scan_settle_ends [scan_order [scan_clock_groups $slice] $scan_leaf_band] $scan_end_window]
+  set order [scan_link $order $chain]
+  lappend chain_rows [list $chain clk_core [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr chain
+}
+scan_remove_unloaded $link_buffers
+scan_write_list $build/scan_chains.tsv $chain_rows
+
 # repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 

@@ -12,7 +12,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density
 
 # scan chains and enable tree
-source flow/scan/stitch.tcl
+# Each chain takes a vertical slice of the core and is ordered by location
+# for now. Once the tree is built it is ordered again by clock leaf.
+source flow/scan/chains.tcl
+set chain 0
+foreach slice [scan_slices $scan_chains] {
+  scan_link [scan_order [lmap flop $slice { list $flop }] $scan_band] $chain
+  incr chain
+}
+scan_enable_tree
 global_connect
 
 # Sign-off wants a buffer between each switching input and its logic.

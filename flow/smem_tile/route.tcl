@@ -17,7 +17,7 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/route_glo
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -44,6 +44,11 @@ foreach vt {R L SL} {
 set scan_flops SDFH*_ASAP7_75t_*
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_fanout 24
+# Chains run in bands 5.4 um high at placement, and over the leaves in
+# bands 10.8 um high once the tree is built.
+set scan_band 5.4
+set scan_leaf_band 10.8
+set scan_end_window 200
 
 # A chain must not end on the first stage of a synchronizer.
 set synchronizer_first_stages {*stage\[0\]* *stage_n\[0\]*}
@@ -73,6 +78,9 @@ set hold_margin 10
 # Sign-off holds every register on a port path, and clk_mac, to 30 ps of
 # the mean arrival at every corner.
 set port_register_limit 30
+# A clock gate or leaf buffer whose port registers arrive later than this
+# moves up the tree, which leaves room for the routed tree to differ.
+set branch_lift_limit 25
 set operand_inputs {op_rd*_req_* op_sem_release_*}
 set operand_outputs {op_rd*_rsp_* op_sem_full* op_ready}
 set static_inputs {scan_en scan_mode rst_core_n}

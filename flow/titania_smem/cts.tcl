@@ -121,7 +121,7 @@ report_clock_skew -include_internal_latency -digits 1 >> $reports/cts_latency.rp
 # difference between estimated and extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

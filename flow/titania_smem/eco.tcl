@@ -56,7 +56,7 @@ unset_case_analysis [get_ports {scan_en scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # scan inputs
 # Shift mode is never repaired by the flow, whose constraints hold scan_in

@@ -30,7 +30,7 @@ route_globally -congestion_iterations 50 -congestion_report_file $reports/route_
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 set overflow [route_globally -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt]
