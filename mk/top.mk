@@ -38,7 +38,7 @@ TOP_SETUP := flow/titania_smem/setup.tcl $(TILE_FLOW_LIB)
 TOP_DONT_USE := $(KIT_DONT_USE)
 
 # $(call top_stage,SCRIPT,STAGE)
-top_stage = FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_DONT_USE="$(TOP_DONT_USE)" \
+top_stage = FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_DONT_USE="$(KIT_LAYOUT_DONT_USE)" \
   FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
   FLOW_RCX=$(KIT_RCX) FLOW_NETLIST=$(TOP_BUILD)/1_synth.v FLOW_TOOL_SETTINGS="$(PLACE_ROUTE_SETTINGS)" \
   $(call place_route,$(1),$(TOP_BUILD)/logs/$(2).log)
@@ -65,8 +65,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 
 # floorplan
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_TILE_MADE) $(PLL_LEF) FORCE
-	$(call stamp,$< flow/titania_smem/floorplan.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS), \
-	  $(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS), \
+	  $(PLACE_ROUTE_VERSION) $(KIT_LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	@mkdir -p $(TOP_BUILD)/logs
@@ -82,7 +82,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
 
 # placement, port buffers and placed timing
 $(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< flow/titania_smem/place.tcl $(TOP_SETUP) $(TOP_SDC),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/place.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
 	$(call top_stage,flow/titania_smem/place.tcl,4_place) > /dev/null
@@ -93,10 +93,20 @@ $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb
 
 # clock tree and repair at both corners
 $(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_place.odb $(PLL_LIB_FF) FORCE
-	$(call stamp,$< flow/titania_smem/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/cts.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
 	$(call top_stage,flow/titania_smem/cts.tcl,5_cts) > /dev/null
+
+# scan chain list: tile i's chains on bits 2i and 2i+1, shifted by the
+# cluster clock, which is clk_ref in shift mode, then the spine's four
+$(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/5_cts.odb $(TILE_BUILD)/scan_chains.tsv
+	{ head -n 1 $(TOP_BUILD)/spine_chains.tsv; \
+	  for tile in 0 1 2 3 4 5 6 7; do \
+	    tail -n +2 $(TILE_BUILD)/scan_chains.tsv | awk -F '\t' -v OFS='\t' -v tile=$$tile \
+	      '{ $$1 = 2 * tile + $$1; $$2 = "clk_ref"; $$4 = "u_tile" tile "/" $$4; $$5 = "u_tile" tile "/" $$5; print }'; \
+	  done; \
+	  tail -n +2 $(TOP_BUILD)/spine_chains.tsv; } > $@
 
 # routing, fill, extraction and the final netlist, DEF and SPEF
 $(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_cts.odb FORCE
@@ -244,7 +254,7 @@ top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/4_place.odb
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-route: $(TOP_BUILD)/6_route.odb
-top-eco: $(TOP_BUILD)/7_eco.odb
+top-eco: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/scan_chains.tsv
 top-eco-gds: $(TOP_BUILD)/7_eco.gds
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/reports/4_place.png $(if $(wildcard $(TOP_BUILD)/final.def),$(TOP_BUILD)/reports/final.png)

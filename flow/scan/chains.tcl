@@ -135,11 +135,23 @@ proc scan_clock_groups {flops} {
   dict values $groups
 }
 
+# A synchronizer's first stage is a register whose last name part begins
+# with one of the given names, matched without the escapes that bracketed
+# names carry.
+proc scan_first_stage {flop} {
+  set name [string map {\\ {}} [$flop getName]]
+  foreach stage $::synchronizer_first_stages {
+    if {[string first ".$stage" $name] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A chain's first and last registers are port registers, so each end takes
 # the register of its window whose clock arrives nearest the chain's mean.
 # A synchronizer's first stage never ends a chain.
 proc scan_settle_ends {order window} {
-  global synchronizer_first_stages
   set arrivals {}
   foreach flop $order {
     lappend arrivals [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
@@ -151,9 +163,7 @@ proc scan_settle_ends {order window} {
     set best_offset inf
     set first [expr {$end eq "head" ? 0 : [llength $order] - $window}]
     for {set index $first} {$index < $first + $window} {incr index} {
-      set name [[lindex $order $index] getName]
-      if {$end eq "tail" && [llength [lmap pattern $synchronizer_first_stages {
-            if {![string match $pattern $name]} continue; set pattern }]]} continue
+      if {$end eq "tail" && [scan_first_stage [lindex $order $index]]} continue
       set offset [expr {abs([lindex $arrivals $index] - $mean)}]
       if {$offset < $best_offset} {
         set best $index
@@ -177,17 +187,13 @@ proc scan_settle_ends {order window} {
 # One chain from scan_in[index] through the ordered registers to
 # scan_out[index]. A buffer from the last register drives the output port.
 proc scan_link {order index} {
-  global scan_in_port scan_out_port scan_buffer synchronizer_first_stages
+  global scan_in_port scan_out_port scan_buffer
   set block [ord::get_db_block]
 
-  # A chain may not end on a synchronizer's first stage.
-  set last [lindex $order end]
-  foreach pattern $synchronizer_first_stages {
-    if {[string match $pattern [$last getName]]} {
-      set order [concat [lrange $order 0 end-2] [list $last [lindex $order end-1]]]
-      break
-    }
-  }
+  # A chain may not end on a synchronizer's first stage, so the last
+  # register that is none moves to the end.
+  for {set last [expr {[llength $order] - 1}]} {$last > 0 && [scan_first_stage [lindex $order $last]]} {incr last -1} {}
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   # The chain starts behind the port's buffers, if it has any.
   set from [scan_port_net "$scan_in_port\[$index\]"]

@@ -51,7 +51,7 @@ set scan_leaf_band 10.8
 set scan_end_window 200
 
 # A chain must not end on the first stage of a synchronizer.
-set synchronizer_first_stages {*stage\[0\]* *stage_n\[0\]*}
+set synchronizer_first_stages {stage[0] stage_n[0]}
 
 # placement
 set place_density 0.62

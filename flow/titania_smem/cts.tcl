@@ -116,6 +116,24 @@ close $balance
 report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $reports/cts_latency.rpt
 
+# scan chains in clock order
+# Each domain's chain is stitched again leaf by leaf, so that few links
+# need hold repair. In shift mode the core domain runs on clk_ref.
+source flow/scan/chains.tcl
+source flow/titania_smem/scan.tcl
+set chains [domain_chains]
+set link_buffers [scan_link_buffers [concat {*}[dict values $chains]]]
+set chain_rows {}
+foreach {clock port} $scan_domains {
+  set order [scan_settle_ends [scan_order [scan_clock_groups [dict get $chains $port]] $scan_leaf_band] \
+    $scan_end_window]
+  set order [scan_link $order $port]
+  set shift_clock [expr {$clock eq "clk_core" ? "clk_ref" : $clock}]
+  lappend chain_rows [list $port $shift_clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+scan_remove_unloaded $link_buffers
+scan_write_list $build/spine_chains.tsv $chain_rows
+
 # repair
 # Setup at the slow corner, hold at both, with a small hold margin for the
 # difference between estimated and extracted wires.

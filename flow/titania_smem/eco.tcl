@@ -60,29 +60,43 @@ repair_hold $hold_margin
 
 # scan inputs
 # Shift mode is never repaired by the flow, whose constraints hold scan_in
-# constant. Where a scan port drives a tile's scan input directly, the
-# chain's first register missed hold at sign-off by up to 38 ps at the fast
-# corner, so eight buffers (about 7 ps each there) go in front of that pin.
+# constant. With only a port buffer between a scan port and a tile's scan
+# input, the chain's first register missed hold at sign-off by up to 38 ps
+# at the fast corner, so eight buffers (about 7 ps each there) go in front
+# of the first input of every chain, the spine's too.
 set scan_delay_buffer BUFx2_ASAP7_75t_R
 set scan_delay_count 8
 set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_master} continue
-  foreach iterm [$inst getITerms] {
-    set pin_name [[$iterm getMTerm] getName]
-    if {![string match scan_in* $pin_name]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![llength [$net getBTerms]]} continue
-    set box [$iterm getBBox]
-    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-    set y [expr {double([[$inst getBBox] yMax]) / $dbu + 1.0}]
-    set tag [string map {[ _ ] {}} "[$inst getName]_$pin_name"]
-    for {set step 0} {$step < $scan_delay_count} {incr step} {
-      insert_buffer -buffer_cell $scan_delay_buffer -load_pins [list [$inst getName]/$pin_name] \
-        -location [list $x $y] -buffer_name ${tag}_delay$step -net_name ${tag}_delay$step
-    }
-    puts "scan input delayed: [$inst getName]/$pin_name"
+proc input_loads {net} {
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
   }
+}
+for {set bit 0} {$bit < 20} {incr bit} {
+  set loads [input_loads [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+  if {[llength $loads] == 1 && [string match *port_buffer* [[[lindex $loads 0] getInst] getName]]} {
+    set loads [input_loads [[[[lindex $loads 0] getInst] findITerm Y] getNet]]
+  }
+  if {[llength $loads] != 1} {
+    fail_stage "scan_in\[$bit\] reaches [llength $loads] inputs behind its port buffer"
+  }
+  set head [lindex $loads 0]
+  set inst [$head getInst]
+  set pin_name [[$head getMTerm] getName]
+  set box [$head getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  if {[[$inst getMaster] getName] eq $tile_master} {
+    set y [expr {double([[$inst getBBox] yMax]) / $dbu + 1.0}]
+  }
+  # Each buffer goes in right after the port buffer, ahead of the last.
+  set net_name [[$head getNet] getName]
+  for {set step 0} {$step < $scan_delay_count} {incr step} {
+    insert_buffer -buffer_cell $scan_delay_buffer -net $net_name -location [list $x $y] \
+      -buffer_name scan_in_${bit}_delay$step -net_name scan_in_${bit}_delay$step
+  }
+  puts "scan input delayed: [$inst getName]/$pin_name"
 }
 detailed_placement
 check_placement -verbose

@@ -1,4 +1,4 @@
-# titania_smem floorplan: outline, tile row, PLL and keep-outs, rows and taps, pins
+# titania_smem floorplan: outline, tile row, PLL and keep-outs, rows and taps, pins, scan flops
 
 source flow/titania_smem/setup.tcl
 
@@ -259,6 +259,9 @@ set_io_pin_constraint -pin_names [get_ports $ahb_ports] \
 set_io_pin_constraint -pin_names [get_ports $scan_ports] \
   -region top:[expr {$margin + 20}]-[expr {$margin + 120}]
 place_pins -hor_layers M4 -ver_layers $pin_layer -exclude left:* -exclude right:* -exclude bottom:*
+
+# scan flops
+source flow/scan/swap.tcl
 
 # sizes
 set report [open $reports/floorplan.rpt w]

@@ -1,4 +1,4 @@
-# titania_smem placement: port buffers, global placement, repair, placed timing, congestion
+# titania_smem placement: port buffers, global placement, scan chains, repair, placed timing, congestion
 
 source flow/titania_smem/setup.tcl
 open_stage $build/3_pdn.odb
@@ -52,6 +52,36 @@ foreach pair $operand_buffers {
   incr row
 }
 detailed_placement
+
+# scan chains and enable tree
+# One chain a clock domain, ordered by location for now and again by clock
+# leaf once the tree is built.
+source flow/scan/chains.tcl
+source flow/titania_smem/scan.tcl
+dict for {port flops} [domain_chains] {
+  scan_link [scan_order [lmap flop $flops { list $flop }] $scan_band] $port
+}
+scan_enable_tree
+
+# ports that buffer_ports leaves
+# It takes rst_ref_n and the spine's scan inputs for constants, as the
+# functional constraints hold them, but they switch in the other mode.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk_ref clk_noc clk_fab}} continue
+  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  set bare [lmap iterm $loads {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {![llength $bare]} continue
+  set tag [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${tag}_port_buffer -net_name ${tag}_buffered
+  puts "port buffer added: $name"
+}
+detailed_placement
+global_connect
 
 # repair and legalize
 estimate_parasitics -placement

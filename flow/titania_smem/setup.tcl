@@ -69,6 +69,26 @@ set ahb_ports {ahb_*}
 set north_clock_ports {clk_ref clk_noc clk_fab rst_core_n rst_noc_n rst_fab_n rst_ref_n}
 set scan_ports {scan_en scan_mode scan_in* scan_out*}
 
+# scan
+# One chain a clock domain of the spine, on scan_in and scan_out bits 16
+# to 19. The tiles' chains use bits 0 to 15.
+set scan_domains {clk_core 16 clk_noc 17 clk_fab 18 clk_ref 19}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+foreach size {1 2 3} {
+  foreach vt {R L SL} {
+    dict set scan_twins DFFHQNx${size}_ASAP7_75t_$vt SDFHx${size}_ASAP7_75t_$vt
+  }
+}
+set scan_flops SDFH*_ASAP7_75t_*
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_fanout 24
+set scan_band 5.4
+set scan_leaf_band 10.8
+set scan_end_window 200
+set synchronizer_first_stages {stage[0] stage_n[0]}
+
 # placement
 set place_density 0.55
 set setup_margin 0
