@@ -95,6 +95,7 @@ $(TILE_BUILD)/7_eco.odb: $(TILE_BUILD)/7_eco.stamp
 	$(call tile_stage,flow/smem_tile/eco.tcl,7_eco)
 
 $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v: $(TILE_BUILD)/7_eco.odb
+	@test -f $@
 
 # GDS: the kit's cells streamed into the routed DEF. The SRAMs have no
 # layout in the kit and stay empty cells, which sign-off reads as black boxes.
