@@ -7,6 +7,7 @@ TOP_BUILD := $(BUILD)/titania_smem
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv)) \
   views/pll/cluster_pll.sv $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/titania_smem/func.sdc
+TOP_LAYOUT_SDC := constraints/titania_smem/layout.sdc
 TOP_SHIFT_SDC := constraints/titania_smem/shift.sdc
 
 # PLL views
@@ -38,7 +39,7 @@ TOP_SETUP := flow/titania_smem/setup.tcl $(TILE_FLOW_LIB)
 TOP_DONT_USE := $(KIT_DONT_USE)
 
 # $(call top_stage,SCRIPT,STAGE)
-top_stage = FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_DONT_USE="$(KIT_LAYOUT_DONT_USE)" \
+top_stage = FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_LAYOUT_SDC) FLOW_RC=$(KIT_RC) FLOW_TRACKS=$(KIT_TRACKS) FLOW_DONT_USE="$(KIT_LAYOUT_DONT_USE)" \
   FLOW_LEFS="$(TOP_LEFS)" FLOW_LIBS="$(TOP_LIBS)" FLOW_FAST_LIBS="$(TOP_FAST_LIBS)" \
   FLOW_RCX=$(KIT_RCX) FLOW_NETLIST=$(TOP_BUILD)/1_synth.v FLOW_TOOL_SETTINGS="$(PLACE_ROUTE_SETTINGS)" \
   $(call place_route,$(1),$(TOP_BUILD)/logs/$(2).log)
@@ -65,7 +66,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 
 # floorplan
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_TILE_MADE) $(PLL_LEF) FORCE
-	$(call stamp,$< flow/titania_smem/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS), \
+	$(call stamp,$< flow/titania_smem/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_LEFS) $(TOP_LIBS), \
 	  $(PLACE_ROUTE_VERSION) $(KIT_LAYOUT_DONT_USE))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
@@ -74,7 +75,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 
 # power grid and bumps
 $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/titania_smem/pdn.tcl flow/titania_smem/bumps.csv $(TOP_SETUP) $(TOP_SDC), \
+	$(call stamp,$< flow/titania_smem/pdn.tcl flow/titania_smem/bumps.csv $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC), \
 	  $(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
@@ -82,7 +83,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.stamp
 
 # placement, port buffers and placed timing
 $(TOP_BUILD)/4_place.stamp: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call stamp,$< flow/titania_smem/place.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/place.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.stamp
 	$(call top_stage,flow/titania_smem/place.tcl,4_place) > /dev/null
@@ -93,7 +94,7 @@ $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb
 
 # clock tree and repair at both corners
 $(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_place.odb $(PLL_LIB_FF) FORCE
-	$(call stamp,$< flow/titania_smem/cts.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/cts.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
 	$(call top_stage,flow/titania_smem/cts.tcl,5_cts) > /dev/null
@@ -110,7 +111,7 @@ $(TOP_BUILD)/scan_chains.tsv: $(TOP_BUILD)/5_cts.odb $(TILE_BUILD)/scan_chains.t
 
 # routing, fill, extraction and the final netlist, DEF and SPEF
 $(TOP_BUILD)/6_route.stamp: $(TOP_BUILD)/5_cts.odb FORCE
-	$(call stamp,$< flow/titania_smem/route.tcl $(TOP_SETUP) $(TOP_SDC) $(PLACE_ROUTE_SETTINGS),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(PLACE_ROUTE_SETTINGS),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/6_route.stamp
 	$(call top_stage,flow/titania_smem/route.tcl,6_route) > /dev/null
@@ -119,7 +120,7 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 	@test -f $@
 
 # ECO on the routed database, with its own DEF, netlist and SPEF
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl $(TOP_LAYOUT_SDC)
 	$(call top_stage,flow/titania_smem/eco.tcl,7_eco) > /dev/null
 
 $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/7_eco.odb

@@ -98,6 +98,20 @@ for {set bit 0} {$bit < 20} {incr bit} {
   }
   puts "scan input delayed: [$inst getName]/$pin_name"
 }
+# lock synchronizer clears
+# In shift mode the lock register and the lock synchronizer share clk_ref.
+# The synchronizer hangs on the cluster root, 62 ps after the lock register,
+# and its clear's release missed removal by up to 69 ps at the slow corner,
+# so eight buffers go in front of its clear pins alone.
+set clear_pins [get_pins -hierarchical *u_lock_sync.stage_n*/RESETN]
+if {[llength $clear_pins] != 2} {
+  fail_stage "[llength $clear_pins] clear pins of the lock synchronizer, expected 2"
+}
+for {set step 0} {$step < $scan_delay_count} {incr step} {
+  insert_buffer -buffer_cell $scan_delay_buffer -load_pins $clear_pins \
+    -buffer_name lock_clear_delay$step -net_name lock_clear_delay$step
+}
+
 detailed_placement
 check_placement -verbose
 
