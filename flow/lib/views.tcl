@@ -46,7 +46,9 @@ if {$::clock_tree_built} {
 }
 
 # forwarded clock, as the top will see it
-report_checks -to [get_ports clk_mac] -path_delay min_max -format full_clock_expanded -digits 1
+if {[llength [get_ports -quiet clk_mac]]} {
+  report_checks -to [get_ports clk_mac] -path_delay min_max -format full_clock_expanded -digits 1
+}
 
 write_timing_model -library_name $view_name -cell_name $design $::env(FLOW_VIEW_LIB)
 if {[info exists ::env(FLOW_VIEW_LEF)]} {
