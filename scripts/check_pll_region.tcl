@@ -241,7 +241,10 @@ while {[llength $reference_registers]} {
     set cell [get_cells -of_objects $endpoint]
     set pin_name [get_property $endpoint lib_pin_name]
     set clock [register_clock $endpoint]
-    if {[get_property $cell ref_name] eq "smem_tile" && $pin_name eq "rst_core_n"} {
+    if {$pin_name eq "SI"} {
+      # scan link, held off by scan_en in this mode
+      continue
+    } elseif {[get_property $cell ref_name] eq "smem_tile" && $pin_name eq "rst_core_n"} {
       incr synchronizers
     } elseif {$clock eq $reference_clock && $pin_name eq "D"} {
       lappend reference_registers [get_full_name $cell]
@@ -252,7 +255,10 @@ while {[llength $reference_registers]} {
       lappend gate_enables $endpoint
     } elseif {$pin_name eq "D" && $clock ne ""} {
       # first stage: its output goes straight to one register on its clock
-      set next [get_fanout -from [output_pins $cell] -endpoints_only -trace_arcs all]
+      set next [lmap pin [get_fanout -from [output_pins $cell] -endpoints_only -trace_arcs all] {
+        if {[get_property $pin lib_pin_name] eq "SI"} continue
+        set pin
+      }]
       if {[llength $next] == 1 && [get_property [lindex $next 0] lib_pin_name] eq "D" &&
           [register_clock [lindex $next 0]] eq $clock} {
         incr synchronizers
