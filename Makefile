@@ -9,7 +9,7 @@ include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
 help:
-	@echo "make test      CI: function checks, tile flow to placement with equivalence, early sign-off"
+	@echo "make test      CI: function checks with coverage, tile flow to placement with equivalence, early sign-off"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make views     the hand-off views under build/views"
 	@echo "make signoff   every level from RTL to GDS, then sign-off"
@@ -20,7 +20,8 @@ help:
 # the tile on its placed DEF, the top on its synthesized netlist. The top
 # reads the tile's views, which exist only after the tile has been placed, so
 # it runs in a make of its own.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Coverage joined the function checks at RTL freeze.
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: test ci-function ci-tile ci-top
 test:
@@ -31,7 +32,7 @@ test:
 
 ci-function:
 	signoff run signoff/titania_smem.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/titania_smem.function
-	signoff run signoff/smem_tile.toml --only lock,design,bench --out $(BUILD)/signoff/smem_tile.function
+	signoff run signoff/smem_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/smem_tile.function
 
 ci-tile: tile-ci
 

@@ -69,6 +69,26 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 5,442
+   * - :doc:`tile_scan_order`
+     - tile
+     - ECO, GDS
+     - f2d7ff0
+     - +4.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 5,036
+   * - :doc:`tile_signoff`
+     - tile
+     - sign-off, PASS
+     - f67dc8d
+     - +11.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,036
    * - :doc:`top_trial_placement`
      - top
      - placement, stand-in tiles

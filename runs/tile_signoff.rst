@@ -1,16 +1,15 @@
 Tile: SIGNOFF PASS
 ==================
 
-Run: ``signoff run signoff/smem_tile.toml -j 6 --record`` at commit 1222424,
-on the layout of commit 29e3957 (``build/smem_tile/final.def`` and
-``final.gds``), 26 minutes.
+Run: ``signoff run signoff/smem_tile.toml -j 6 --record`` at commit
+f67dc8d, on the layout that ``make tile-final tile-views`` builds from
+commits 8f21c19 to f2d7ff0 (the same DEF, byte for byte), 14.7 minutes.
+The scan chains are stitched by clock leaf and hold repair uses delay
+cells (:doc:`tile_scan_order`).
 
-The run before it (commit 67d600e) failed gatesim alone: from all ones, the
-never-clocked core records of the spine read as ones before lock, and the
-bench took an unclocked tile's stale ``op_ready`` as ready. Commit 1222424
-masks those records while the crossing to the core is closed, gives the PLL
-model declaration values, and counts ``op_ready`` only after it has been seen
-low. ``--only gatesim`` then passed 20 of 20, and this whole run passed.
+The run before it on this layout failed DRC and LVS alone, on a GDS older
+than the DEF; the make rule was mended (commit f67dc8d). The earlier pass
+at commit 1222424, on the layout of commit 29e3957, is superseded.
 
 Verdict lines of the report (each check with its items):
 
@@ -20,37 +19,37 @@ Verdict lines of the report (each check with its items):
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 36 s
-   PASS  grid         7 of 7 items passed, 47 s
-   PASS  size         2 of 2 items passed, 64 s
-   PASS  structure    6 of 6 items passed, 70 s
-   PASS  design       14 of 14 items passed, 82 s
-   PASS  lvs          7 of 7 items passed, 207 s
-   PASS  crossings    4 of 4 items passed, 308 s
-   PASS  equiv        6 of 6 items passed, 331 s
-   PASS  parasitics   3 of 3 items passed, 404 s
-   PASS  electrical   13 of 13 items passed, 404 s
-   PASS  corners      11 of 11 items passed, 406 s
-   PASS  slack        45 of 45 items passed, 407 s
-   PASS  macros       7 of 7 items passed, 452 s
-   PASS  routing      6 of 6 items passed, 848 s
-   PASS  rtl          7 of 7 items passed, 885 s
-   PASS  bench        13 of 13 items passed, 969 s
-   PASS  power        3 of 3 items passed, 1095 s
-   PASS  coverage     3 of 3 items passed, 1185 s
-   PASS  exceptions   3 of 3 items passed, 1265 s
-   PASS  constrained  19 of 19 items passed, 1266 s
-   PASS  clocks       10 of 10 items passed, 1266 s
-   PASS  gatesim      20 of 20 items passed, 1267 s
-   PASS  sdc          22 of 22 items passed, 1267 s
-   PASS  ir           2 of 2 items passed, 1326 s
-   PASS  drc          3 of 3 items passed, 1464 s
-   PASS  mutants      2 of 2 items passed, 1574 s
-   N/A   levels       no macro is a hardened block with a gds a
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  grid         7 of 7 items passed, 29 s
+   PASS  size         2 of 2 items passed, 35 s
+   PASS  structure    6 of 6 items passed, 36 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  lvs          7 of 7 items passed, 102 s
+   PASS  crossings    4 of 4 items passed, 118 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  parasitics   3 of 3 items passed, 176 s
+   PASS  electrical   13 of 13 items passed, 176 s
+   PASS  slack        45 of 45 items passed, 177 s
+   PASS  corners      11 of 11 items passed, 177 s
+   PASS  routing      6 of 6 items passed, 222 s
+   PASS  macros       7 of 7 items passed, 270 s
+   PASS  exceptions   3 of 3 items passed, 555 s
+   PASS  constrained  19 of 19 items passed, 555 s
+   PASS  clocks       10 of 10 items passed, 557 s
+   PASS  sdc          22 of 22 items passed, 558 s
+   PASS  power        3 of 3 items passed, 580 s
+   PASS  rtl          7 of 7 items passed, 609 s
+   PASS  bench        13 of 13 items passed, 663 s
+   PASS  ir           2 of 2 items passed, 677 s
+   PASS  coverage     3 of 3 items passed, 686 s
+   PASS  gatesim      20 of 20 items passed, 743 s
+   PASS  drc          3 of 3 items passed, 770 s
+   PASS  mutants      2 of 2 items passed, 875 s
+   N/A   levels       no macro is a hardened block with a gds and no netlis
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
-   N/A   record       16 figures were written to runs/signoff.c
-   SIGNOFF PASS smem_tile: 27 passed; not applicable: frozen, a
+   N/A   record       16 figures were written to runs/signoff.csv, not comp
+   SIGNOFF PASS smem_tile: 27 passed; not applicable: frozen, antenna, rebu
 
 .. list-table::
    :header-rows: 1
@@ -58,30 +57,32 @@ Verdict lines of the report (each check with its items):
    * - figure
      - value
    * - setup slack, slow corner (func)
-     - +38.5 ps
+     - +11.8 ps
    * - hold slack, fast corner
-     - +10.9 ps
+     - +10.4 ps
    * - clock latency, slow / skew / port-register skew
-     - 183 ps / 34 ps / 21.5 ps
+     - 189 ps / 27.5 ps / 17.1 ps
    * - clock slew at register pins, typical
-     - 31.9 ps (limit 60)
+     - 32.6 ps (limit 60)
    * - power (workload run, slow corner)
      - 114.5 mW, of which 110.2 mW in the SRAMs (an estimate: typical-only SRAM views)
    * - IR drop
-     - 0.48% (3.0 mV) against the tile's 1%
+     - 0.55% (3.5 mV) against the tile's 1%
    * - cells / logic cells / registers
-     - 31,855 placed / 21,894 / 8,669
+     - 27,174 placed / 21,894 / 8,669
+   * - cell area, utilization of the core less the SRAMs
+     - 5,035.8 um2, 47.3% (target 48%)
    * - die / core
      - 151.7 x 148.5 um / 149.5 x 146.3 um
    * - mutants caught, all / control
      - 96.7% / 100%
    * - coverage, lines / branches
-     - 100% / 99.0%
+     - 100% / 99.0% (not reached: the bypass arm at rtl/common/reset_sync.sv:23)
    * - router markers, DRC violations
-     - 0, 0 (22,725 markers in 11 rules that stock blocks break too)
+     - 0, 0 (23,159 markers in 11 rules that stock blocks break too)
 
 Notes that the run printed and that the figures rest on: paths through the
 SRAMs and the SRAM power are estimates, since the SRAM views are typical only;
-the PLL is timed by the project's Liberty; 65 of 27,578 compare points of the
-rtl check rest on 20,000 random cycles (the semaphores' word counts); ASAP7
-has no LVS deck, so LVS traced metal and vias to the cells' pins.
+the PLL is timed by the project's Liberty; ASAP7 has no LVS deck, so LVS
+traced metal and vias to the cells' pins. The mutant at
+rtl/tile/smem_tag_table.sv:162 survives, as listed in ``signoff/pending``.
