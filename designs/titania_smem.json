@@ -98,7 +98,9 @@
       "+test=reset_core",
       "+test=reset_noc",
       "+test=reset_fab",
-      "+test=reset_ref"
+      "+test=reset_ref",
+      "+test=multicast_order",
+      "+test=scan_clock"
     ]
   },
   "spec": "doc/interface.rst",

@@ -607,6 +607,9 @@ A push meeting a core reset has a window in which either outcome is allowed:
 a push whose data phase ends within three fabric cycles after ``rst_core_n``
 falls may be answered OKAY and still be dropped by the reset, and a push
 within six fabric cycles after ``rst_core_n`` rises may still get result 3.
+A push whose data phase ``rst_fab_n`` cuts may still be answered OKAY, since
+the AHB registers reset on the next edge, and like every push not yet
+delivered it is dropped.
 
 Status from the tiles
 ~~~~~~~~~~~~~~~~~~~~~

@@ -754,7 +754,15 @@ register values, and the testbench compares against it.
      - reset value and access type of each register, unmapped addresses
    * - ``reset_core``, ``reset_noc``, ``reset_fab``, ``reset_ref``
      - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends
+       after it ends; in ``reset_fab`` the reset cuts a push's data phase
+   * - ``multicast_order``
+     - groups of three-block multicast fills with the memory answering in
+       one to three NoC cycles, so that a beat arrives in the cycle after a
+       multicast read is taken with two open
+   * - ``scan_clock``
+     - ``scan_mode`` raised once the cluster is idle: the cluster clock and
+       every ``clk_mac_ti`` follow ``clk_ref`` in phase, and the PLL takes
+       over again afterwards
    * - ``xcheck``
      - a four-state run from power-up with the domains released in each
        order, in which no control output is unknown after reset
@@ -765,9 +773,11 @@ share of cycles in which both operand reads were issued without retry. Its
 target is 90 or more, and the measured value is in the results table of the
 README.
 
-Sign-off also runs the testbench on the netlists. Our own scripts simulate a
-shift through each of the 20 scan chains and time the flat design across both
-levels with extracted parasitics.
+Sign-off also runs the testbench on the netlists. Our own checks simulate a
+shift through each of the 20 scan chains of the routed netlists from X
+(``make scan-shift``), run the routed netlists from X through their resets
+(``make xcheck-netlist``), and time the flat design across both levels with
+extracted parasitics.
 
 The semaphore, multicast join, reservation and NoC-reset completion protocol
 is model-checked in Murphi before its RTL, in a model of the messages in which

@@ -7,7 +7,8 @@ BENCH_RTL ?= $(filter %_pkg.sv,$(BENCH_RTL_ALL)) $(filter-out %_pkg.sv,$(BENCH_R
   $(sort $(wildcard sim/*.sv)) views/pll/cluster_pll.sv
 BENCH_SOURCES := model/smem_model_pkg.sv tb/bench_pkg.sv tb/bench_if.sv tb/ahb_master.sv \
   tb/bench_program.sv tb/mac_sequencer.sv tb/axi_read_memory.sv
-BENCH_RUNS := workload conflicts semaphores multicast errors ahb_map reset_core reset_noc reset_fab reset_ref
+BENCH_RUNS := workload conflicts semaphores multicast errors ahb_map reset_core reset_noc reset_fab reset_ref \
+  multicast_order scan_clock
 BENCH_PERIOD_NS := 10
 BENCH_TIMEOUT_S := 900
 XCHECK_ORDERS := 0 1 2 3 4

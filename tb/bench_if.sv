@@ -6,6 +6,7 @@ interface bench_if;
   logic        clk_noc;
   logic        clk_fab;
   logic        clk_core;
+  logic [7:0]  clk_mac;
   logic        rst_core_n;
   logic        rst_noc_n;
   logic        rst_fab_n;
@@ -21,4 +22,5 @@ interface bench_if;
   logic        ahb_hresp;
   logic        ahb_irq;
   logic        axi_arvalid;
+  logic        scan_mode = 1'b0;
 endinterface

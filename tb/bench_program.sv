@@ -80,6 +80,8 @@ package bench_program_pkg;
         "reset_noc": run_reset_noc();
         "reset_fab": run_reset_fab();
         "reset_ref": run_reset_ref();
+        "multicast_order": run_multicast_order();
+        "scan_clock": run_scan_clock();
         default: report_error($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -1103,6 +1105,27 @@ package bench_program_pkg;
       fill_whole_memory();
     endtask
 
+    // Multicast fills of three blocks each, four in the queue. A descriptor
+    // boundary stretches the spacing of multicast reads from six to ten
+    // cycles, so with the memory answering in one to three NoC cycles a beat
+    // of the read taken two before arrives in the cycle right after a take,
+    // while exactly two multicast reads are open.
+    task run_multicast_order();
+      for (int latency = 1; latency <= 3; latency++) begin
+        axi_latency_min = latency;
+        axi_latency_max = latency;
+        for (int buffer = 0; buffer < 4; buffer++) begin
+          push_retry(multicast_fill(buffer, 3));
+        end
+        for (int t = 0; t < NUM_TILES; t++) begin
+          for (int buffer = 0; buffer < 4; buffer++) begin
+            read_job(t, buffer, 12);
+          end
+        end
+        wait_macs(20000.0, $sformatf("multicast groups of three, latency %0d", latency));
+      end
+    endtask
+
     // Long multicast fills among unicast fills of every tile, with the
     // memory's latency swept and ARREADY random at times, so that multicast
     // reads are taken at uneven spacing and the queue of open multicast reads
@@ -1922,14 +1945,16 @@ package bench_program_pkg;
       fab_reset_drop();
     endtask
 
-    // Pushes to queues that wait on a FULL buffer, the last ones right before
-    // a fab reset. Delivery follows push order, so the queue levels read after
+    // Pushes to queues that wait on a FULL buffer, the last one cut by a fab
+    // reset. Delivery follows push order, so the queue levels read after
     // the reset tell which pushes reached the tiles. Exactly those run once
     // the buffers are released, and the rest never run.
     task fab_reset_drop();
       descriptor pushed[$];
       descriptor d;
       logic [31:0] value;
+      bit error;
+      int waits;
       int unicast_level[NUM_TILES];
       int multicast_level;
       int delivered;
@@ -1952,13 +1977,32 @@ package bench_program_pkg;
         d = make(d.source + 48'h40, 4, 1, 24'd0, 3, 0, 3, 1, 0, 6);
         pushed.push_back(d);
       end
-      foreach (pushed[i]) begin
+      for (int i = 0; i < pushed.size() - 1; i++) begin
         push_expect(pushed[i], PUSH_ACCEPTED);
       end
 
-      // just after the edge that ends the last push
-      #0.1;
-      vif.rst_fab_n = 1'b0;
+      // The reset falls 0.5 ns into the data phase of the last push. A reset
+      // after the edge that answers the push comes too late to drop it,
+      // because the core side reads the descriptor out of the FIFO before
+      // it sees the reset. The master is part of the fab domain, so the
+      // answer to the cut push is taken as it comes.
+      d = pushed[pushed.size() - 1];
+      stage(d);
+      fork
+        ahb.write(REG_PUSH, 32'h1, error, waits);
+        begin
+          wait (vif.ahb_hsel === 1'b1 && vif.ahb_htrans === 2'b10 && vif.ahb_haddr === REG_PUSH);
+          @(posedge vif.clk_fab);
+          #0.5;
+          vif.rst_fab_n = 1'b0;
+        end
+      join
+      $display("push cut by the fab reset: HRESP %0d", error);
+      if (error) begin
+        void'(pushed.pop_back());
+      end else begin
+        model.push_done(d, PUSH_ACCEPTED);
+      end
       model.fab_reset();
       staged_known = 0;
       #20.0;
@@ -2108,6 +2152,61 @@ package bench_program_pkg;
         push_retry(unicast_fill(t, 1, 8));
         read_job(t, 0, 64);
         read_job(t, 1, 32);
+      end
+    endtask
+
+    // Scan mode: the cluster clock and every clk_mac follow clk_ref in phase.
+    // scan_mode is raised only once the PLL has locked and the cluster is
+    // idle, because with scan_mode high from time 0 the two-state simulator
+    // does not settle the clock path.
+    task run_scan_clock();
+      int edges;
+      real start;
+      real period;
+      push_retry(multicast_fill(0, 4));
+      for (int t = 0; t < NUM_TILES; t++) begin
+        read_job(t, 0, 16);
+      end
+      wait_macs(20000.0, "fill before scan mode");
+      wait_settled(10000.0, "fill before scan mode");
+
+      @(negedge vif.clk_ref);
+      vif.scan_mode = 1'b1;
+      repeat (2) @(posedge vif.clk_ref);
+      #2.5;
+      edges = core_cycles;
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        @(posedge vif.clk_ref);
+        #2.5;
+        if (vif.clk_mac !== 8'hFF) begin
+          report_error($sformatf("scan mode: clk_mac %b 2.5 ns after the rising edge of clk_ref", vif.clk_mac));
+        end
+        @(negedge vif.clk_ref);
+        #2.5;
+        if (vif.clk_mac !== 8'h00) begin
+          report_error($sformatf("scan mode: clk_mac %b 2.5 ns after the falling edge of clk_ref", vif.clk_mac));
+        end
+      end
+      if (core_cycles - edges != 8) begin
+        report_error($sformatf("scan mode: %0d cluster clock edges in 8 reference cycles", core_cycles - edges));
+      end
+
+      // back to the PLL output, and a fill to show functional mode runs
+      @(negedge vif.clk_ref);
+      vif.scan_mode = 1'b0;
+      #100.0;
+      @(posedge vif.clk_core);
+      start = $realtime;
+      repeat (110) @(posedge vif.clk_core);
+      period = ($realtime - start) / 110.0;
+      if (period < 0.9 || period > 0.918) begin
+        report_error($sformatf("cluster clock period %0.4f ns after scan mode", period));
+      end
+      push_retry(multicast_fill(1, 4));
+      for (int t = 0; t < NUM_TILES; t++) begin
+        push_retry(unicast_fill(t, 2, 4));
+        read_job(t, 1, 16);
+        read_job(t, 2, 16);
       end
     endtask
   endclass

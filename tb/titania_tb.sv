@@ -28,6 +28,7 @@ module titania_tb;
   assign bus.clk_noc = clk_noc;
   assign bus.clk_fab = clk_fab;
   assign bus.clk_core = clk_mac[0];
+  assign bus.clk_mac = clk_mac;
   assign bus.axi_arvalid = axi_arvalid;
 
   // Operand interfaces, one per tile
@@ -117,7 +118,7 @@ module titania_tb;
     .ahb_hresp     (bus.ahb_hresp),
     .ahb_irq       (bus.ahb_irq),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (bus.scan_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
   );
