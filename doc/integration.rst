@@ -14,9 +14,8 @@ Views
 ``make views`` builds the views below from a clean checkout and gathers them
 under ``build/views/``. Corners are SS (0.63 V, 100 C) for setup and FF for
 hold, with TT for power, and the modes are functional (``func``) and scan
-shift (``shift``). The top's own abstract and timing views, the port budget
-files and the scan chain lists are not made yet; until they are, the top is
-handed over as GDS, netlist, SPEF and SDC.
+shift (``shift``). Each Liberty view is written in a session of its own with
+only its corner loaded, from the functional SDC without ``set_driving_cell``.
 
 .. list-table::
    :header-rows: 1
@@ -34,13 +33,13 @@ handed over as GDS, netlist, SPEF and SDC.
      - 
      - ``smem_tile/smem_tile.gds``
    * - LEF abstract
-     - ``smem_tile``
+     - both
      - 
-     - ``smem_tile/smem_tile.lef``
+     - ``LEVEL/LEVEL.lef``
    * - Liberty
-     - ``smem_tile``
+     - both
      - SS, TT, FF
-     - ``smem_tile/smem_tile_ss.lib`` (``_tt``, ``_ff``)
+     - ``LEVEL/LEVEL_ss.lib`` (``_tt``, ``_ff``)
    * - netlist
      - both
      - 
@@ -53,10 +52,26 @@ handed over as GDS, netlist, SPEF and SDC.
      - both
      - func, shift
      - ``LEVEL/LEVEL_func.sdc``, ``LEVEL/LEVEL_shift.sdc``
+   * - port budgets
+     - both
+     - func, shift
+     - ``LEVEL/LEVEL_func.csv``, ``LEVEL/LEVEL_shift.csv``
+   * - scan chain list
+     - both
+     - shift
+     - ``LEVEL/scan_chains.tsv``
    * - PLL LEF, Liberty per corner, model
      - ``cluster_pll``
      - SS, TT, FF
      - ``cluster_pll/`` (committed under ``views/pll/``)
+
+A port budget file gives, for every port and mode, the clock it is timed
+against, the outside delay the constraints allow it (maximum and minimum),
+and the slack left inside on the extracted layout, setup at SS and hold at FF.
+A port with no timed path in a mode, such as ``scan_en`` in the functional
+mode, shows dashes. The chain list gives each chain's port bit, its shift
+clock, its length and its first and last register; every link inverts, so a
+chain of odd length returns its input inverted.
 
 The PLL views are written by the project from the figures of the mixed-signal
 team and are committed. The other views are built and not kept in the
@@ -232,7 +247,10 @@ core, NoC, fabric and reference domains. Each chain stays in one clock domain.
 In scan mode the reset synchronizers are bypassed, so each domain's flops see
 their reset port directly, and the synchronizer flops are the only ones
 outside the chains. The clock gates are open while ``scan_en`` is high. The
-chain lengths are in the scan chain view.
+chain lengths are in the scan chain list: 4,334 and 4,333 registers in each
+tile, and 3,600 (core), 2,237 (NoC), 1,162 (fabric) and 13 (reference) in the
+spine. The layout orders each chain by clock leaf after the tree is built,
+so the lengths can change with the layout; the list always matches it.
 
 Software
 --------
