@@ -760,8 +760,8 @@ register values, and the testbench compares against it.
        one to three NoC cycles, so that a beat arrives in the cycle after a
        multicast read is taken with two open
    * - ``scan_clock``
-     - ``scan_mode`` raised once the cluster is idle: the cluster clock and
-       every ``clk_mac_ti`` follow ``clk_ref`` in phase, and the PLL takes
+     - ``scan_mode`` raised once the cluster is idle: the cluster clock, seen
+       at ``clk_mac_t0``, follows ``clk_ref`` in phase, and the PLL takes
        over again afterwards
    * - ``xcheck``
      - a four-state run from power-up with the domains released in each

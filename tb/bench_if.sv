@@ -6,7 +6,6 @@ interface bench_if;
   logic        clk_noc;
   logic        clk_fab;
   logic        clk_core;
-  logic [7:0]  clk_mac;
   logic        rst_core_n;
   logic        rst_noc_n;
   logic        rst_fab_n;

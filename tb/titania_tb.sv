@@ -28,11 +28,16 @@ module titania_tb;
   assign bus.clk_noc = clk_noc;
   assign bus.clk_fab = clk_fab;
   assign bus.clk_core = clk_mac[0];
-  assign bus.clk_mac = clk_mac;
   assign bus.axi_arvalid = axi_arvalid;
 
   // Operand interfaces, one per tile
   wire [7:0]         clk_mac;
+
+  // The program sets scan_mode through the interface. The design takes a
+  // copy, so that the two-state simulator does not schedule the whole clock
+  // network on the interface's member.
+  logic scan_mode = 1'b0;
+  always @(bus.scan_mode) scan_mode <= bus.scan_mode;
   wire [1:0]         req_valid [NUM_TILES];
   wire [1:0][10:0]   req_addr [NUM_TILES];
   wire [1:0]         rsp_valid [NUM_TILES];
@@ -118,7 +123,7 @@ module titania_tb;
     .ahb_hresp     (bus.ahb_hresp),
     .ahb_irq       (bus.ahb_irq),
     .scan_en       (1'b0),
-    .scan_mode     (bus.scan_mode),
+    .scan_mode     (scan_mode),
     .scan_in       (20'h0),
     .scan_out      (scan_out)
   );
