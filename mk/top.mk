@@ -258,7 +258,7 @@ top-route: $(TOP_BUILD)/6_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/scan_chains.tsv
 top-eco-gds: $(TOP_BUILD)/7_eco.gds
 top-gds: $(TOP_BUILD)/final.gds
-top-picture: $(TOP_BUILD)/reports/4_place.png $(if $(wildcard $(TOP_BUILD)/final.def),$(TOP_BUILD)/reports/final.png)
+top-picture: $(TOP_BUILD)/reports/4_place.png $(if $(wildcard $(TOP_BUILD)/7_eco.def),$(TOP_BUILD)/reports/7_eco.png)
 top-constraints: $(TOP_BUILD)/reports/constraints_func.rpt $(TOP_BUILD)/reports/constraints_shift.rpt
 
 top-early: $(TOP_BUILD)/4_place.def

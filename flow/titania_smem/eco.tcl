@@ -55,7 +55,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $hold_margin
 
 # scan inputs

@@ -92,6 +92,9 @@ set synchronizer_first_stages {stage[0] stage_n[0]}
 # placement
 set place_density 0.55
 set setup_margin 0
+# Sign-off read a path from the return network to tile 7 4.2 ps worse than
+# the ECO's own timer did, so the ECO repairs setup with a margin.
+set eco_setup_margin 15
 
 # check_setup warnings that the constraints mean: asynchronous resets bound
 # by set_max_delay, scan_out bound the same way in the functional mode,
