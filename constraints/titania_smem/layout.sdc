@@ -5,7 +5,9 @@ source [file join [file dirname [info script]] func.sdc]
 
 # core reset
 # rst_core_n reaches each tile's reset synchronizer through the lock gate
-# and up to 650 um of wire, and the tile takes up to 300 ps of the period
-# from its pin at the slow corner. The top keeps the rest, less a margin
-# for the routed wires.
-set_max_delay 560 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_tile*/rst_core_n]
+# and up to 650 um of wire, and inside the tile through about 290 ps of
+# buffers at the slow corner. The tile's Liberty gives that part as a setup
+# time at its pin less the tile's clock insertion (about 130 ps), while the
+# functional bound ignores clock latency, so the top's bound at the tile pins
+# is the period less the 160 ps difference and a 50 ps margin.
+set_max_delay 700 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_tile*/rst_core_n]

@@ -86,17 +86,12 @@ set_input_delay -clock clk_noc -min 0 [get_ports {axi_rresp[0]}]
 # scan chains
 # Bits 2i and 2i+1 are tile i's chains, bit 16 the spine's core domain and
 # bit 19 its reference domain, all clocked by clk_ref here. Bit 17 is the
-# NoC domain's chain and bit 18 the fabric domain's. The reference domain's
-# registers hang on clk_ref's own short tree with the PLL's reference pin,
-# about 0.8 ns ahead of the cluster tree that the mean arrival follows, so
-# bit 19 counts from that pin.
+# NoC domain's chain and bit 18 the fabric domain's.
 set ref_edge [at_mean_arrival clk_ref]
-set ref_domain_edge [list -clock clk_ref -reference_pin [get_pins u_pll/ref_clk]]
 for {set bit 0} {$bit < 20} {incr bit} {
   switch $bit {
     17 { set edge $noc_edge }
     18 { set edge $fab_edge }
-    19 { set edge $ref_domain_edge }
     default { set edge $ref_edge }
   }
   set_input_delay {*}$edge -max $budget [get_ports "scan_in\[$bit\]"]

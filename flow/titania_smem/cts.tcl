@@ -112,6 +112,49 @@ for {set round 1} {$round <= $tile_balance_rounds} {incr round} {
 }
 close $balance
 
+# reference domain
+# In shift mode clk_ref also drives the cluster tree through the test clock
+# mux, so its mean arrival there follows that tree, about 0.7 ns after the
+# reference domain's own short tree, and sign-off holds port registers to
+# 5% of the period from that mean. A chain of buffers in front of the
+# reference registers' clock pins brings them to the cluster tree's
+# insertion. The PLL's reference pin and the mux stay on the short tree,
+# and the domain's own paths keep their balance.
+estimate_parasitics -placement
+set core_names {}
+set core_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  lappend core_names [get_full_name $pin]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $tile_master} continue
+  lappend core_pins $pin
+}
+set ref_pins {}
+foreach pin [all_registers -clock clk_ref -clock_pins] {
+  if {[get_full_name $pin] in $core_names} continue
+  lappend ref_pins $pin
+}
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+set cluster_insertion [expr {[mean_arrival $core_pins] - [get_property [get_pins $test_clock_mux/Y] arrival_max_rise]}]
+set shift_target [expr {[get_property [get_pins $test_clock_mux/$test_clock_pin] arrival_max_rise] + $cluster_insertion}]
+set ref_before [mean_arrival $ref_pins]
+set ref_buffers [expr {max(0, round(($shift_target - $ref_before) / $tile_balance_step))}]
+for {set step 0} {$step < $ref_buffers} {incr step} {
+  insert_buffer -buffer_cell $tile_balance_buffer -load_pins $ref_pins -load_pins_on_diff_nets \
+    -buffer_name ref_clock_delay$step -net_name ref_clock_delay$step
+}
+detailed_placement
+estimate_parasitics -placement
+set balance [open $reports/cts_tile_pins.rpt a]
+puts $balance [format "reference registers: %d, %.1f ps before, %d delay buffers, %.1f ps after, shift-mode target %.1f ps" \
+  [llength $ref_pins] $ref_before $ref_buffers [mean_arrival $ref_pins] $shift_target]
+close $balance
+
 # tree as built
 report_clock_latency -include_internal_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $reports/cts_latency.rpt

@@ -48,13 +48,45 @@ remove_fillers
 set pins_before [net_pins]
 global_route -start_incremental
 
-# The functional constraints hold scan_en and scan_in constant, so the timer
+# tile clock pins on extracted wires
+# The tree stage balanced the tiles' clock pins on estimated wires, one
+# delay buffer a step. A tile whose pin now comes out more than half a step
+# later than the tiles' mean loses the delay buffer next to its pin.
+set tile_arrivals {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  dict set tile_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
+}
+set tile_mean [expr {[tcl::mathop::+ {*}[dict values $tile_arrivals]] / [dict size $tile_arrivals]}]
+dict for {tile arrival} $tile_arrivals {
+  if {$arrival - $tile_mean <= $tile_balance_step / 2} continue
+  set pin [[$block findInst $tile] findITerm clk_core]
+  set delay ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ${tile}_clock_delay* [[$iterm getInst] getName]]} {
+      set delay [$iterm getInst]
+    }
+  }
+  if {$delay eq ""} continue
+  set input [[$delay findITerm A] getNet]
+  set output [$pin getNet]
+  $pin connect $input
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  puts [format "tile clock: %s %.1f ps after the tiles' mean, one delay buffer taken out" $tile [expr {$arrival - $tile_mean}]]
+}
+estimate_parasitics -placement
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+
+# Both modes hold scan_en, scan_mode and scan_in constant, so the timer
 # sees no slew on their nets and the flow left them unbuffered, while
-# sign-off's shift mode found 20 pins over the slew limit there. The case
+# sign-off found pins over the slew limit there (20 in shift mode, and 8 on
+# the inverted scan_mode at the reset synchronizers' bypass). The case
 # analysis is lifted for repair_design alone.
-unset_case_analysis [get_ports {scan_en scan_in*}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design
-set_case_analysis 0 [get_ports {scan_en scan_in*}]
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold $hold_margin
 
@@ -157,9 +189,9 @@ report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_co
   -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/eco_hold.rpt
 # Limits are reported with the scan ports free, as sign-off's shift mode sees them.
-unset_case_analysis [get_ports {scan_en scan_in*}]
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
-set_case_analysis 0 [get_ports {scan_en scan_in*}]
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 
 set summary [open $reports/eco_summary.rpt w]
 puts $summary [format "%-20s %9s %9s" "" before after]
