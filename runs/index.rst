@@ -82,7 +82,7 @@ Area is standard-cell area (for the top, the spine's own cells).
    * - :doc:`tile_signoff`
      - tile
      - sign-off, PASS
-     - f67dc8d
+     - 2b56c30
      - +11.8
      - 0
      - +10.4
@@ -149,6 +149,26 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 0
      - 4,450
+   * - :doc:`top_scan_signoff`
+     - top
+     - ECO, GDS, with scan
+     - b6f122c
+     - +0.3
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 4,975
+   * - :doc:`top_scan_signoff`
+     - top
+     - flat timing, both levels
+     - b6f122c
+     - +5.0
+     - 0
+     - +10.6
+     - 
+     - 
+     - 
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

@@ -70,7 +70,7 @@ over the core less the SRAMs (10,645.8 um2). Port registers end within
 
 The first sign-off run of this layout failed DRC and LVS: the GDS was older
 than the DEF, because the DEF's make rule had no recipe and make kept its old
-date. With that fixed, the second run is recorded in :doc:`tile_signoff`.
+date. With that fixed, the passing runs are recorded in :doc:`tile_signoff`.
 
 One weakness was found on the way: the patterns that keep a chain from
 ending on a synchronizer's first stage were matched against names that keep

@@ -1,50 +1,52 @@
 Tile: SIGNOFF PASS
 ==================
 
-Run: ``signoff run signoff/smem_tile.toml -j 6 --record`` at commit
-f67dc8d, on the layout that ``make tile-final tile-views`` builds from
-commits 8f21c19 to f2d7ff0 (the same DEF, byte for byte), 14.7 minutes.
-The scan chains are stitched by clock leaf and hold repair uses delay
-cells (:doc:`tile_scan_order`).
+Run: ``signoff run signoff/smem_tile.toml -j 4 --record`` at commit
+2b56c30, on the layout that ``make tile-final tile-views`` builds from
+commits 8f21c19 onwards (the same DEF, byte for byte), 23.9 minutes. The
+scan chains are stitched by clock leaf and hold repair uses delay cells
+(:doc:`tile_scan_order`); the bench has the runs ``multicast_order`` and
+``scan_clock``.
 
-The run before it on this layout failed DRC and LVS alone, on a GDS older
-than the DEF; the make rule was mended (commit f67dc8d). The earlier pass
+The same layout passed once before with the earlier bench (commit f67dc8d,
+mutants 96.7%, branches 99.0%); the run before that failed DRC and LVS
+alone, on a GDS older than the DEF, and the make rule was mended. The pass
 at commit 1222424, on the layout of commit 29e3957, is superseded.
 
 Verdict lines of the report (each check with its items):
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 18 s
+   PASS  placement    4 of 4 items passed, 19 s
    PASS  grid         7 of 7 items passed, 29 s
-   PASS  size         2 of 2 items passed, 35 s
-   PASS  structure    6 of 6 items passed, 36 s
-   PASS  design       14 of 14 items passed, 63 s
-   PASS  lvs          7 of 7 items passed, 102 s
-   PASS  crossings    4 of 4 items passed, 118 s
-   PASS  equiv        6 of 6 items passed, 143 s
-   PASS  parasitics   3 of 3 items passed, 176 s
-   PASS  electrical   13 of 13 items passed, 176 s
-   PASS  slack        45 of 45 items passed, 177 s
-   PASS  corners      11 of 11 items passed, 177 s
-   PASS  routing      6 of 6 items passed, 222 s
-   PASS  macros       7 of 7 items passed, 270 s
-   PASS  exceptions   3 of 3 items passed, 555 s
-   PASS  constrained  19 of 19 items passed, 555 s
-   PASS  clocks       10 of 10 items passed, 557 s
-   PASS  sdc          22 of 22 items passed, 558 s
-   PASS  power        3 of 3 items passed, 580 s
-   PASS  rtl          7 of 7 items passed, 609 s
-   PASS  bench        13 of 13 items passed, 663 s
-   PASS  ir           2 of 2 items passed, 677 s
-   PASS  coverage     3 of 3 items passed, 686 s
-   PASS  gatesim      20 of 20 items passed, 743 s
-   PASS  drc          3 of 3 items passed, 770 s
-   PASS  mutants      2 of 2 items passed, 875 s
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  structure    6 of 6 items passed, 35 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  lvs          7 of 7 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  crossings    4 of 4 items passed, 249 s
+   PASS  macros       7 of 7 items passed, 350 s
+   PASS  routing      6 of 6 items passed, 455 s
+   PASS  parasitics   3 of 3 items passed, 471 s
+   PASS  electrical   13 of 13 items passed, 471 s
+   PASS  slack        45 of 45 items passed, 473 s
+   PASS  corners      11 of 11 items passed, 473 s
+   PASS  exceptions   3 of 3 items passed, 824 s
+   PASS  clocks       10 of 10 items passed, 825 s
+   PASS  constrained  19 of 19 items passed, 825 s
+   PASS  sdc          22 of 22 items passed, 825 s
+   PASS  coverage     3 of 3 items passed, 961 s
+   PASS  rtl          7 of 7 items passed, 1004 s
+   PASS  power        3 of 3 items passed, 1012 s
+   PASS  bench        15 of 15 items passed, 1121 s
+   PASS  ir           2 of 2 items passed, 1128 s
+   PASS  gatesim      24 of 24 items passed, 1206 s
+   PASS  drc          3 of 3 items passed, 1265 s
+   PASS  mutants      2 of 2 items passed, 1424 s
    N/A   levels       no macro is a hardened block with a gds and no netlis
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run
@@ -75,14 +77,13 @@ Verdict lines of the report (each check with its items):
    * - die / core
      - 151.7 x 148.5 um / 149.5 x 146.3 um
    * - mutants caught, all / control
-     - 96.7% / 100%
+     - 100% / 100%
    * - coverage, lines / branches
-     - 100% / 99.0% (not reached: the bypass arm at rtl/common/reset_sync.sv:23)
+     - 100% / 100%
    * - router markers, DRC violations
      - 0, 0 (23,159 markers in 11 rules that stock blocks break too)
 
 Notes that the run printed and that the figures rest on: paths through the
 SRAMs and the SRAM power are estimates, since the SRAM views are typical only;
 the PLL is timed by the project's Liberty; ASAP7 has no LVS deck, so LVS
-traced metal and vias to the cells' pins. The mutant at
-rtl/tile/smem_tag_table.sv:162 survives, as listed in ``signoff/pending``.
+traced metal and vias to the cells' pins.

@@ -18,47 +18,59 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 
 ## Status
 
-The tile partition `smem_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS (commit 1222424, layout of commit 29e3957; see
-[runs/tile_signoff.rst](runs/tile_signoff.rst)). The top level `titania_smem`
-is routed with the tiles' views and passes the project's own flat checks
-across both levels, and sign-off's slack and clocks checks pass on its ECO
-layout, but it is **not signed off**: its whole sign-off has not run, one
-input lacks a port buffer, and the items that are open stand in
-[signoff/pending](signoff/pending).
-The top's own logic is not yet on scan chains (`scan_out[19:16]` are tied
-low), and RTL freeze has not been declared.
+RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
+then on an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit, and CI runs the coverage check with the
+other function checks.
 
-The layout above is the routed top with its eight tiles, drawn by
-`make top-picture` and committed as `doc/images/titania_smem.png`.
+The tile partition `smem_tile` is signed off: its whole sign-off run gave
+SIGNOFF PASS (commit 2b56c30; see [runs/tile_signoff.rst](runs/tile_signoff.rst)).
+The top level `titania_smem` has scan chains in every clock domain, its
+clock tree balanced against the tiles', and its routed ECO layout passes
+the project's own checks across both levels. Its whole sign-off run is
+recorded in [runs/top_scan_signoff.rst](runs/top_scan_signoff.rst), with
+TOP_VERDICT. What is open stands in [signoff/pending](signoff/pending).
+
+The pictures are the routed top with its eight tiles (`make top-picture`) and
+the routed tile (`make tile-final`, scaled down), committed under
+`doc/images/`.
+
+![smem_tile layout](doc/images/smem_tile.png)
 
 ## Targets and results
 
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Figures that involve the
-SRAMs rest on their typical-only views and are estimates.
+SRAMs rest on their typical-only views and are estimates. The tile's figures
+are from commit 2b56c30 and the top's from commit b6f122c.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +38.5 ps, hold +10.9 ps (FF), both modes | sign-off, tile, 1222424 |
-| cluster clock, flat across both levels | 909 ps | setup +5.5 ps (SS), hold +11.1 ps (FF) after the ECO | own flat timing, 1bd53bc |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | top setup +6.8 ps (SS), hold +7.6 ps (FF), both modes, with the tiles by their Liberty | sign-off subset (slack, clocks, electrical), top, ECO layout |
-| operand port budget | 590 ps at the top (630 ps in the tile) | tile ports met; port-register skew 21.5 ps against 30 | sign-off, tile |
-| AXI 375 ps, AHB 1.1 ns, scan 4 ns | as listed | met in both modes; `rst_ref_n` lacks a port buffer (open) | sign-off subset, top, ECO layout |
+| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +11.8 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
+| cluster clock, flat across both levels | 909 ps | setup +5.0 ps (SS), hold +10.6 ps (FF), both modes | own flat timing |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | TOP_SLACK | sign-off, top |
+| operand port budget | 590 ps at the top (630 ps in the tile) | met at both levels; tile port-register skew 17.1 ps against 30 | sign-off |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 93.8 ps (SS), 79.0 ps (FF) | own skew script, ECO layout |
-| partition utilization | 48% | 51.1% (open) | sign-off, tile figures |
+| cluster clock skew across the hierarchy | 100 ps | 90.3 ps (SS), 66.6 ps (FF) | own skew script |
+| partition utilization | 48% | 47.3% of the core less the SRAMs | sign-off, tile figures |
 | near-square partition | | die 151.7 x 148.5 um | sign-off, tile |
-| SLVT share | at most 32% of cells | tile 3.6%, top 0.6% | flow reports |
-| static IR drop | 1% tile, 2% top and PLL supply | tile 0.48%; top not measured | sign-off, tile |
-| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, inputs hold +22.9 ps | own PLL-region script, ECO layout |
+| SLVT share | at most 32% of cells | tile 4.3%, top 16.5% | flow reports, ECO netlist |
+| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; TOP_IR | sign-off |
+| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +75.7 ps, lock synchronized | own PLL-region script |
+| scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limit 50,000) | 21,894 logic cells, 16 banks | sign-off, tile |
-| top cells | about 16,000 (limit 32,000) | 15,470 logic cells | synthesis |
-| mutants | 85% of all, 70% of control | tile 96.7% / 100%, top 96.7% / 100% | sign-off |
-| coverage | 90% of lines and branches | 100% / 99.0% | sign-off, tile |
-| DRC, LVS | clean | tile clean; top not run | sign-off, tile |
+| top cells | about 16,000 (limit 32,000) | 15,507 logic cells at synthesis | synthesis |
+| mutants | 85% of all, 70% of control | tile 100% / 100%; TOP_MUTANTS | sign-off |
+| coverage | 90% of lines and branches | tile 100% / 100%; TOP_COVERAGE | sign-off |
+| DRC, LVS | clean | tile clean; TOP_DRC | sign-off |
 
+Two items of the top's sign-off are taken on their reasons and not verified
+by it: the operand ports' crossings and the asynchronous assertion of the
+resets, both listed as "other" in `signoff/titania_smem.toml`. Sign-off
+traces the forwarded MAC clocks back to `clk_ref` through the PLL's arc, so
+it counts each operand port and its tile register as two domains, though one
+clock times both.
 
 ## Building and testing
 
@@ -70,15 +82,16 @@ under `build/` is made from committed files.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: function checks (design, bench, mutants) at both levels, the tile through placement with its stop checks, floorplan check and equivalence, and early sign-off at both levels |
+| `make test` | the CI run: function checks (design, bench, mutants, coverage) at both levels, the tile through placement with its stop checks, floorplan check and equivalence, and early sign-off at both levels |
 | `make bench`, `make bench-NAME` | the testbench runs in the four-state simulator |
 | `make xcheck` | no control output unknown after reset, for five orders of releasing the resets |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and Liberty views |
 | `make top-route` | the top to a routed layout on the tile's views |
 | `make top-flat-timing`, `make top-skew`, `make top-pll-region` | the project's own flat checks across both levels |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC by mode) under `build/views/` |
-| `make signoff` | every level to GDS, the whole sign-off of each, and the project's flat checks |
+| `make scan-shift`, `make xcheck-netlist` | a shift through every scan chain of the routed netlists, and their run from X through reset; the `-negative` targets show each failing on a bad input |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists) under `build/views/` |
+| `make signoff` | every level to GDS with its views, the project's own checks, and the whole sign-off of each level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
 
