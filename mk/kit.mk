@@ -5,6 +5,9 @@
 # its inputs' content changes, not when their dates do.
 
 # kit
+# The OpenROAD flow's platform files, where the machine keeps them unless
+# FLOW_HOME says otherwise
+FLOW_HOME ?= /opt/orfs/flow
 KIT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(KIT_PLATFORM)/lib/NLDM
 KIT_LEF_DIR := $(KIT_PLATFORM)/lef
