@@ -1,7 +1,7 @@
 Top: scan chains, the first whole sign-off, and the fixes it called for
 ======================================================================
 
-Runs: ``make top-eco top-eco-gds`` from commit f2d7ff0 to 2b56c30, the
+Runs: ``make top-eco top-eco-gds`` from commit f2d7ff0 to b6f122c, the
 project's checks (``make top-flat-timing top-skew top-pll-region
 FLAT_STAGE=eco``, ``make scan-shift xcheck-netlist``), and
 ``signoff run signoff/titania_smem.toml -j 3 --record``, first on the
@@ -155,3 +155,67 @@ Placement reads -148 ps because the tiles' Liberty puts their outputs about
 up for. The flow's figures come from its own timer with both corners loaded; its
 worst setup paths after the ECO are the operand inputs, whose forwarded
 clocks mix the corners, and sign-off judges them one corner at a time.
+
+The final whole sign-off run
+----------------------------
+
+``signoff run signoff/titania_smem.toml -j 4 --record`` on the layout of
+commit b6f122c was stopped after 77 minutes, when DRC had checked 128 of its
+702 windows at about two minutes a window; at that pace it needed some six
+hours more, and mutants had not reported. Nothing was recorded. Its lines up
+to then:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  crossings    27 of 27 items passed, 105 s
+   ERROR placement    3 of 4 items passed, 430 s
+   PASS  rtl          6 of 6 items passed, 493 s
+   PASS  bench        17 of 17 items passed, 663 s
+   PASS  coverage     3 of 3 items passed, 663 s
+   PASS  equiv        6 of 6 items passed, 667 s
+   PASS  grid         9 of 9 items passed, 696 s
+   PASS  parasitics   3 of 3 items passed, 801 s
+   PASS  electrical   13 of 13 items passed, 803 s
+   PASS  slack        39 of 39 items passed, 805 s
+   PASS  corners      11 of 11 items passed, 807 s
+   PASS  power        5 of 5 items passed, 837 s
+   PASS  lvs          7 of 7 items passed, 1130 s
+   PASS  macros       11 of 11 items passed, 1592 s
+   FAIL  gatesim      12 of 24 items passed, 2274 s
+   PASS  ir           3 of 3 items passed, 2282 s
+   PASS  clocks       19 of 19 items passed, 3108 s
+   PASS  constrained  19 of 19 items passed, 3108 s
+   PASS  exceptions   3 of 3 items passed, 3108 s
+   PASS  sdc          24 of 24 items passed, 3113 s
+   PASS  routing      6 of 6 items passed, 3433 s
+
+The figures read from its reports: setup +0.5 ps (func, SS) and hold
++10.4 ps (FF), shift setup +352 ps; static IR drop fed at the bumps 0.32% on
+VDD, 1.97% on VSS and 0.49% on VDDA against 2%. The mutants and coverage of
+the top pass in CI's function run at the same RTL and bench (100% and 100%
+of mutants, 100% of lines and branches).
+
+- gatesim: from the random start seed1 every run of the final netlist stops
+  at 237 ns, the first cluster clock edge, on tile 3's ``no_push_when_full``
+  assertion. A trace of that run shows why: the lock registers start at 0,
+  so the tiles' raw core reset is low from time 0, the bench's reset pulse
+  at 0.1 ns never reaches the tiles, and tile 3's RTL reset synchronizer
+  keeps its random released state (``stage_n`` = 10) until that edge, on
+  which the assertion samples it. In silicon the synchronizer's clear acts
+  on its level. The synthesized netlist passes from all four starts and the
+  final netlist from seeds 2, 3 and all ones. The bench's start sequence is
+  open.
+- placement: OpenROAD's ``check_placement`` stops with
+  ``vector::_M_range_check`` on the top's six placement regions; with them
+  taken off the same command finds the DEF legal (``make top-legal``).
+- drc: not finished, as above.
+
+CI's ``.ci/run`` in a clean clone, with only PATH set and no HOME, passed in
+10 minutes 5 seconds.

@@ -27,9 +27,18 @@ The tile partition `smem_tile` is signed off: its whole sign-off run gave
 SIGNOFF PASS (commit 2b56c30; see [runs/tile_signoff.rst](runs/tile_signoff.rst)).
 The top level `titania_smem` has scan chains in every clock domain, its
 clock tree balanced against the tiles', and its routed ECO layout passes
-the project's own checks across both levels. Its whole sign-off run is
-recorded in [runs/top_scan_signoff.rst](runs/top_scan_signoff.rst), with
-TOP_VERDICT. What is open stands in [signoff/pending](signoff/pending).
+the project's own checks across both levels. Its whole sign-off run did not
+finish and the top is **not signed off**: stopped after 77 minutes, it had
+passed 25 checks, failed gatesim from one random start (a fault of the
+bench's start sequence), and given no verdict on placement legality, and
+DRC and mutants were still running (see
+[runs/top_scan_signoff.rst](runs/top_scan_signoff.rst)). What is open stands
+in [signoff/pending](signoff/pending).
+
+The placement item is a fault of the sign-off command's own tool: its
+legality check stops with a range error on the top's six placement regions.
+The project's `make top-legal` stands in for it: the same check on the same
+DEF with the regions taken off finds the placement legal.
 
 The pictures are the routed top with its eight tiles (`make top-picture`) and
 the routed tile (`make tile-final`, scaled down), committed under
@@ -42,13 +51,14 @@ the routed tile (`make tile-final`, scaled down), committed under
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Figures that involve the
 SRAMs rest on their typical-only views and are estimates. The tile's figures
-are from commit 2b56c30 and the top's from commit b6f122c.
+are from commit 2b56c30 and the top's from commit b6f122c; the top's
+mutants and coverage are from CI's function run.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +11.8 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
 | cluster clock, flat across both levels | 909 ps | setup +5.0 ps (SS), hold +10.6 ps (FF), both modes | own flat timing |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | TOP_SLACK | sign-off, top |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | top setup +0.5 ps (SS), hold +10.4 ps (FF), both modes, with the tiles by their Liberty | sign-off, top |
 | operand port budget | 590 ps at the top (630 ps in the tile) | met at both levels; tile port-register skew 17.1 ps against 30 | sign-off |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
@@ -56,14 +66,14 @@ are from commit 2b56c30 and the top's from commit b6f122c.
 | partition utilization | 48% | 47.3% of the core less the SRAMs | sign-off, tile figures |
 | near-square partition | | die 151.7 x 148.5 um | sign-off, tile |
 | SLVT share | at most 32% of cells | tile 4.3%, top 16.5% | flow reports, ECO netlist |
-| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; TOP_IR | sign-off |
+| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top 0.32% on VDD, 1.97% on VSS, 0.49% on VDDA, fed at the bumps | sign-off |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +75.7 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limit 50,000) | 21,894 logic cells, 16 banks | sign-off, tile |
 | top cells | about 16,000 (limit 32,000) | 15,507 logic cells at synthesis | synthesis |
-| mutants | 85% of all, 70% of control | tile 100% / 100%; TOP_MUTANTS | sign-off |
-| coverage | 90% of lines and branches | tile 100% / 100%; TOP_COVERAGE | sign-off |
-| DRC, LVS | clean | tile clean; TOP_DRC | sign-off |
+| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% / 100% | sign-off |
+| coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
+| DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | sign-off |
 
 Two items of the top's sign-off are taken on their reasons and not verified
 by it: the operand ports' crossings and the asynchronous assertion of the
