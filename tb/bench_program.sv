@@ -51,9 +51,12 @@ package bench_program_pkg;
     // Main sequence
 
     // The resets fall just after time 0 so that from a random start every
-    // asynchronous reset sees its edge
+    // asynchronous reset sees its edge. The tiles' core reset passes the
+    // lock registers, which may start at 0, so scan mode holds that gate
+    // open until then.
     task run();
       model = new();
+      vif.scan_mode = 1'b1;
       vif.rst_core_n = 1'b1;
       vif.rst_noc_n = 1'b1;
       vif.rst_fab_n = 1'b1;
@@ -63,6 +66,7 @@ package bench_program_pkg;
       vif.rst_noc_n = 1'b0;
       vif.rst_fab_n = 1'b0;
       vif.rst_ref_n = 1'b0;
+      vif.scan_mode = 1'b0;
       ready_timing_armed = 1;
       if (!$value$plusargs("test=%s", test_name)) begin
         test_name = "workload";
