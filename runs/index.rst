@@ -82,7 +82,7 @@ Area is standard-cell area (for the top, the spine's own cells).
    * - :doc:`tile_signoff`
      - tile
      - sign-off, PASS
-     - 2b56c30
+     - 546034f
      - +11.8
      - 0
      - +10.4

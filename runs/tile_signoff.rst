@@ -2,8 +2,10 @@ Tile: SIGNOFF PASS
 ==================
 
 Run: ``signoff run signoff/smem_tile.toml -j 4 --record`` at commit
-2b56c30, on the layout that ``make tile-final tile-views`` builds from
-commits 8f21c19 onwards (the same DEF, byte for byte), 23.9 minutes. The
+546034f, on the layout that ``make tile-final tile-views`` builds from
+commits 8f21c19 onwards (the same DEF, byte for byte), 24 minutes. The
+same run at commit 2b56c30, before the bench's start sequence was mended,
+passed as well. The
 scan chains are stitched by clock leaf and hold repair uses delay cells
 (:doc:`tile_scan_order`); the bench has the runs ``multicast_order`` and
 ``scan_clock``.
@@ -17,36 +19,36 @@ Verdict lines of the report (each check with its items):
 
 .. code-block:: text
 
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 19 s
-   PASS  grid         7 of 7 items passed, 29 s
-   PASS  size         2 of 2 items passed, 33 s
-   PASS  structure    6 of 6 items passed, 35 s
-   PASS  design       14 of 14 items passed, 62 s
-   PASS  lvs          7 of 7 items passed, 106 s
-   PASS  equiv        6 of 6 items passed, 221 s
-   PASS  crossings    4 of 4 items passed, 249 s
-   PASS  macros       7 of 7 items passed, 350 s
-   PASS  routing      6 of 6 items passed, 455 s
-   PASS  parasitics   3 of 3 items passed, 471 s
-   PASS  electrical   13 of 13 items passed, 471 s
-   PASS  slack        45 of 45 items passed, 473 s
-   PASS  corners      11 of 11 items passed, 473 s
-   PASS  exceptions   3 of 3 items passed, 824 s
-   PASS  clocks       10 of 10 items passed, 825 s
-   PASS  constrained  19 of 19 items passed, 825 s
-   PASS  sdc          22 of 22 items passed, 825 s
-   PASS  coverage     3 of 3 items passed, 961 s
-   PASS  rtl          7 of 7 items passed, 1004 s
-   PASS  power        3 of 3 items passed, 1012 s
-   PASS  bench        15 of 15 items passed, 1121 s
-   PASS  ir           2 of 2 items passed, 1128 s
-   PASS  gatesim      24 of 24 items passed, 1206 s
-   PASS  drc          3 of 3 items passed, 1265 s
-   PASS  mutants      2 of 2 items passed, 1424 s
+   PASS  placement    4 of 4 items passed, 21 s
+   PASS  grid         7 of 7 items passed, 34 s
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    6 of 6 items passed, 38 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  lvs          7 of 7 items passed, 114 s
+   PASS  crossings    4 of 4 items passed, 211 s
+   PASS  macros       7 of 7 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 525 s
+   PASS  electrical   13 of 13 items passed, 525 s
+   PASS  slack        45 of 45 items passed, 526 s
+   PASS  corners      11 of 11 items passed, 526 s
+   PASS  power        3 of 3 items passed, 572 s
+   PASS  bench        15 of 15 items passed, 707 s
+   PASS  coverage     3 of 3 items passed, 786 s
+   PASS  routing      6 of 6 items passed, 841 s
+   PASS  rtl          7 of 7 items passed, 859 s
+   PASS  ir           2 of 2 items passed, 897 s
+   PASS  exceptions   3 of 3 items passed, 949 s
+   PASS  constrained  19 of 19 items passed, 950 s
+   PASS  clocks       10 of 10 items passed, 950 s
+   PASS  sdc          22 of 22 items passed, 950 s
+   PASS  gatesim      24 of 24 items passed, 1181 s
+   PASS  drc          3 of 3 items passed, 1199 s
+   PASS  mutants      2 of 2 items passed, 1347 s
    N/A   levels       no macro is a hardened block with a gds and no netlis
    N/A   goals        no [[goal]] has a bound
    N/A   faults       no [[fault]] is listed for this run

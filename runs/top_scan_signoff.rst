@@ -210,8 +210,10 @@ of mutants, 100% of lines and branches).
   keeps its random released state (``stage_n`` = 10) until that edge, on
   which the assertion samples it. In silicon the synchronizer's clear acts
   on its level. The synthesized netlist passes from all four starts and the
-  final netlist from seeds 2, 3 and all ones. The bench's start sequence is
-  open.
+  final netlist from seeds 2, 3 and all ones. The bench now holds
+  ``scan_mode`` high until its reset pulse, which bypasses the lock gate,
+  and ``signoff run --only gatesim`` at commit 546034f passes all 24 runs
+  (its one failing item was the pending row, which is removed).
 - placement: OpenROAD's ``check_placement`` stops with
   ``vector::_M_range_check`` on the top's six placement regions; with them
   taken off the same command finds the DEF legal (``make top-legal``).

@@ -24,14 +24,15 @@ failing test, named in its commit, and CI runs the coverage check with the
 other function checks.
 
 The tile partition `smem_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS (commit 2b56c30; see [runs/tile_signoff.rst](runs/tile_signoff.rst)).
+SIGNOFF PASS (commit 546034f; see [runs/tile_signoff.rst](runs/tile_signoff.rst)).
 The top level `titania_smem` has scan chains in every clock domain, its
 clock tree balanced against the tiles', and its routed ECO layout passes
 the project's own checks across both levels. Its whole sign-off run did not
 finish and the top is **not signed off**: stopped after 77 minutes, it had
 passed 25 checks, failed gatesim from one random start (a fault of the
-bench's start sequence), and given no verdict on placement legality, and
-DRC and mutants were still running (see
+bench's start sequence, since mended: `--only gatesim` passes all 24 runs),
+and given no verdict on placement legality, and DRC and mutants were still
+running (see
 [runs/top_scan_signoff.rst](runs/top_scan_signoff.rst)). What is open stands
 in [signoff/pending](signoff/pending).
 
@@ -51,7 +52,7 @@ the routed tile (`make tile-final`, scaled down), committed under
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Figures that involve the
 SRAMs rest on their typical-only views and are estimates. The tile's figures
-are from commit 2b56c30 and the top's from commit b6f122c; the top's
+are from commit 546034f and the top's from commit b6f122c; the top's
 mutants and coverage are from CI's function run.
 
 | target (specification) | limit | measured | run |
