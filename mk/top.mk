@@ -126,6 +126,18 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl $(TOP
 $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/7_eco.odb
 	@test -f $@
 
+# final database: the ECO's with rows laid through the tiles' band, for
+# sign-off's placement check (flow/titania_smem/final.tcl says why); its
+# netlist and SPEF are the ECO's
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_eco.odb FORCE
+	$(call stamp,$< flow/titania_smem/final.tcl $(TOP_SETUP),$(PLACE_ROUTE_VERSION))
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/8_final.stamp
+	$(call top_stage,flow/titania_smem/final.tcl,8_final) > /dev/null
+
+$(TOP_BUILD)/8_final.def: $(TOP_BUILD)/8_final.odb
+	@test -f $@
+
 # GDS: the kit's cells and, once it is routed, the tile's own layout
 # streamed into the routed DEF. The PLL is a black box from the
 # mixed-signal team and stays an empty cell. The tile's GDS is taken as it
@@ -137,7 +149,8 @@ TOP_GDS_EMPTY := cluster_pll $(if $(wildcard $(TILE_GDS)),,smem_tile)
 $(TOP_BUILD)/tile_gds.stamp: FORCE
 	$(call stamp,$(wildcard $(TILE_GDS)),$(TOP_GDS_EMPTY))
 
-# final.gds from the routed DEF, 7_eco.gds from the ECO's
+# final.gds from the routed DEF, 7_eco.gds from the ECO's, 8_final.gds from
+# the final database's
 $(TOP_BUILD)/%.gds: $(TOP_BUILD)/%.def scripts/merge_gds.py $(TOP_BUILD)/tile_gds.stamp
 	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(KIT_LYT) \
 	  -rd "lefs=$(TOP_LEFS)" -rd "gds=$(TOP_GDS_CELLS)" -rd "empty=$(TOP_GDS_EMPTY)" \
@@ -247,7 +260,7 @@ $(TOP_BUILD)/reports/constraints_%.rpt: $(TOP_BUILD)/2_floorplan.odb constraints
 	  $(call place_route,flow/titania_smem/constraints.tcl,$(TOP_BUILD)/logs/constraints_$*.log) > /dev/null
 	@cat $@
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-eco-gds top-gds
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-eco-gds top-gds top-final
 .PHONY: top-picture top-constraints top-early top-ci
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -257,6 +270,7 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-route: $(TOP_BUILD)/6_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb $(TOP_BUILD)/scan_chains.tsv
 top-eco-gds: $(TOP_BUILD)/7_eco.gds
+top-final: $(TOP_BUILD)/8_final.gds $(TOP_BUILD)/scan_chains.tsv
 top-gds: $(TOP_BUILD)/final.gds
 top-picture: $(TOP_BUILD)/reports/4_place.png $(if $(wildcard $(TOP_BUILD)/7_eco.def),$(TOP_BUILD)/reports/7_eco.png)
 top-constraints: $(TOP_BUILD)/reports/constraints_func.rpt $(TOP_BUILD)/reports/constraints_shift.rpt

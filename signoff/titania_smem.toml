@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/titania_smem/1_synth.v"
-def = "build/titania_smem/7_eco.def"
-gds = "build/titania_smem/7_eco.gds"
+def = "build/titania_smem/8_final.def"
+gds = "build/titania_smem/8_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
