@@ -48,7 +48,7 @@ VIEWS := $(BUILD)/views
 .PHONY: views
 views:
 	$(MAKE) tile-final tile-views
-	$(MAKE) top-eco-gds top-eco top-views budgets
+	$(MAKE) top-final top-views budgets
 	mkdir -p $(VIEWS)/smem_tile $(VIEWS)/titania_smem $(VIEWS)/cluster_pll
 	cp $(BUILD)/smem_tile/final.gds $(VIEWS)/smem_tile/smem_tile.gds
 	cp $(BUILD)/smem_tile/final.v $(VIEWS)/smem_tile/smem_tile.v
@@ -56,7 +56,7 @@ views:
 	cp $(BUILD)/smem_tile/views/smem_tile.lef $(BUILD)/smem_tile/views/smem_tile_*.lib $(VIEWS)/smem_tile/
 	cp $(BUILD)/smem_tile/budgets/smem_tile_*.csv $(BUILD)/smem_tile/scan_chains.tsv $(VIEWS)/smem_tile/
 	for mode in func shift; do cp constraints/smem_tile/$$mode.sdc $(VIEWS)/smem_tile/smem_tile_$$mode.sdc; done
-	cp $(BUILD)/titania_smem/7_eco.gds $(VIEWS)/titania_smem/titania_smem.gds
+	cp $(BUILD)/titania_smem/8_final.gds $(VIEWS)/titania_smem/titania_smem.gds
 	cp $(BUILD)/titania_smem/7_eco.v $(VIEWS)/titania_smem/titania_smem.v
 	cp $(BUILD)/titania_smem/7_eco.spef $(VIEWS)/titania_smem/titania_smem.spef
 	cp $(BUILD)/titania_smem/views/titania_smem.lef $(BUILD)/titania_smem/views/titania_smem_*.lib $(VIEWS)/titania_smem/

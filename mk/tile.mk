@@ -99,8 +99,11 @@ $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v: $(TILE_BUILD)/7_eco.odb
 
 # GDS: the kit's cells streamed into the routed DEF. The SRAMs have no
 # layout in the kit and stay empty cells, which sign-off reads as black boxes.
-$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.def scripts/merge_gds.py
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(KIT_LYT) \
+$(TILE_BUILD)/final_gds.stamp: $(TILE_BUILD)/final.def FORCE
+	$(call stamp,$< scripts/merge_gds.py $(KIT_GDS),$(TILE_SRAM))
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final_gds.stamp
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(TILE_BUILD)/final.def -rd out=$@ -rd lyt=$(KIT_LYT) \
 	  -rd "lefs=$(TILE_LEFS)" -rd "gds=$(KIT_GDS)" -rd "empty=$(TILE_SRAM)" \
 	  > $(TILE_BUILD)/logs/final_gds.log 2>&1 || { tail -n 20 $(TILE_BUILD)/logs/final_gds.log; exit 1; }
 

@@ -151,8 +151,13 @@ $(TOP_BUILD)/tile_gds.stamp: FORCE
 
 # final.gds from the routed DEF, 7_eco.gds from the ECO's, 8_final.gds from
 # the final database's
-$(TOP_BUILD)/%.gds: $(TOP_BUILD)/%.def scripts/merge_gds.py $(TOP_BUILD)/tile_gds.stamp
-	klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd out=$@ -rd lyt=$(KIT_LYT) \
+$(TOP_BUILD)/%_gds.stamp: $(TOP_BUILD)/%.def $(TOP_BUILD)/tile_gds.stamp FORCE
+	$(call stamp,$(filter-out FORCE,$^) scripts/merge_gds.py $(KIT_GDS),$(TOP_GDS_EMPTY))
+
+.PRECIOUS: $(TOP_BUILD)/%_gds.stamp
+
+$(TOP_BUILD)/%.gds: $(TOP_BUILD)/%_gds.stamp
+	klayout -zz -r scripts/merge_gds.py -rd def_file=$(TOP_BUILD)/$*.def -rd out=$@ -rd lyt=$(KIT_LYT) \
 	  -rd "lefs=$(TOP_LEFS)" -rd "gds=$(TOP_GDS_CELLS)" -rd "empty=$(TOP_GDS_EMPTY)" \
 	  > $(TOP_BUILD)/logs/$*_gds.log 2>&1 || { tail -n 20 $(TOP_BUILD)/logs/$*_gds.log; exit 1; }
 

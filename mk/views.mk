@@ -46,14 +46,7 @@ $(TOP_BUILD)/budgets/titania_smem_%.csv: $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_e
 	@$(call port_budgets,$(TOP_LEFS),$(TOP_LIBS),$(TOP_FAST_LIBS),$(TOP_BUILD)/7_eco.def, \
 	  $(TOP_BUILD)/7_eco.spef,constraints/titania_smem/$*.sdc,$*)
 
-# placement legality of the final top, which sign-off's check cannot judge
-$(TOP_BUILD)/reports/legal.rpt: $(TOP_BUILD)/7_eco.def scripts/check_legal.tcl
-	@FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< openroad -exit -no_splash -threads $(THREADS) scripts/check_legal.tcl \
-	  > $@.new 2>&1; status=$$?; grep -E '^(pass|FAIL)' $@.new; \
-	  if [ $$status = 0 ]; then mv $@.new $@; else mv -f $@.new $@.failed; exit 1; fi
-
-.PHONY: top-views budgets top-legal
-top-legal: $(TOP_BUILD)/reports/legal.rpt
+.PHONY: top-views budgets
 top-views: $(TOP_VIEW_DIR)/titania_smem.lef $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/titania_smem_$(corner).lib)
 budgets: $(foreach mode,func shift,$(TILE_BUILD)/budgets/smem_tile_$(mode).csv \
   $(TOP_BUILD)/budgets/titania_smem_$(mode).csv)

@@ -48,5 +48,9 @@ if missing:
     print(f"merge_gds: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
     sys.exit(1)
 
-layout.write(out)
+# No time stamps, so that the same DEF gives the same file, byte for byte:
+# sign-off knows a level's GDS by its hash.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"merge_gds: {top.name} with {len(masters)} cells written to {out}")
