@@ -169,6 +169,36 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 
      - 
+   * - :doc:`tile_signoff`
+     - tile
+     - sign-off, PASS (again, on the GDS without time stamps)
+     - 13a83ab
+     - +11.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,036
+   * - :doc:`top_signoff`
+     - top
+     - sign-off (FAIL: levels)
+     - 9eb2df1
+     - +0.5
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 4,975
+   * - :doc:`top_signoff`
+     - top
+     - sign-off (FAIL: ir, 5.29%)
+     - 13a83ab
+     - +0.5
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 4,975
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

@@ -1,6 +1,11 @@
 Tile: SIGNOFF PASS
 ==================
 
+Latest run: ``signoff run signoff/smem_tile.toml -j 6 --record`` at commit
+13a83ab, 18 minutes, SIGNOFF PASS with the same figures, on the same layout
+with its GDS streamed without time stamps (:doc:`top_signoff`). The
+record below is of the run before it.
+
 Run: ``signoff run signoff/smem_tile.toml -j 4 --record`` at commit
 546034f, on the layout that ``make tile-final tile-views`` builds from
 commits 8f21c19 onwards (the same DEF, byte for byte), 24 minutes. The

@@ -198,7 +198,9 @@ to then:
 
 The figures read from its reports: setup +0.5 ps (func, SS) and hold
 +10.4 ps (FF), shift setup +352 ps; static IR drop fed at the bumps 0.32% on
-VDD, 1.97% on VSS and 0.49% on VDDA against 2%. The mutants and coverage of
+VDD, 1.97% on VSS and 0.49% on VDDA against 2% (with the tiles drawn at
+their Liberty power only, since no tile run stood beside this one; with each
+tile at its own run's power the drop fails, :doc:`top_signoff`). The mutants and coverage of
 the top pass in CI's function run at the same RTL and bench (100% and 100%
 of mutants, 100% of lines and branches).
 

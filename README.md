@@ -24,22 +24,32 @@ failing test, named in its commit, and CI runs the coverage check with the
 other function checks.
 
 The tile partition `smem_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS (commit 546034f; see [runs/tile_signoff.rst](runs/tile_signoff.rst)).
-The top level `titania_smem` has scan chains in every clock domain, its
-clock tree balanced against the tiles', and its routed ECO layout passes
-the project's own checks across both levels. Its whole sign-off run did not
-finish and the top is **not signed off**: stopped after 77 minutes, it had
-passed 25 checks, failed gatesim from one random start (a fault of the
-bench's start sequence, since mended: `--only gatesim` passes all 24 runs),
-and given no verdict on placement legality, and DRC and mutants were still
-running (see
-[runs/top_scan_signoff.rst](runs/top_scan_signoff.rst)). What is open stands
-in [signoff/pending](signoff/pending).
+SIGNOFF PASS (27 checks, commit 13a83ab;
+[runs/tile_signoff.rst](runs/tile_signoff.rst)). The top level
+`titania_smem` is **not signed off**: its whole run after the tile's (commit
+13a83ab, 56 minutes; [runs/top_signoff.rst](runs/top_signoff.rst)) passed 28
+checks, DRC, LVS, placement, gatesim, mutants and levels among them, and
+failed the static IR drop: 5.29% on VDD and 4.66% on VSS at the tiles,
+against 2%. That run is the first to draw each tile at its own run's
+114.5 mW (928 mW in all); the earlier ones found no tile run beside them and
+drew the tiles at their Liberty power only. The top's grid was sized for
+74 mW a tile, and is to be mended. The top has scan chains in every clock
+domain and its clock tree balanced against the tiles', and its layout
+passes the project's own checks across both levels. What is open stands in
+[signoff/pending](signoff/pending).
 
-The placement item is a fault of the sign-off command's own tool: its
-legality check stops with a range error on the top's six placement regions.
-The project's `make top-legal` stands in for it: the same check on the same
-DEF with the regions taken off finds the placement legal.
+What the sign-off runs leave out, as their notes say: DRC is run on a fifth
+of each die's 10 um windows, drawn by the command (702 of 3,510 at the top,
+48 of 240 at the tile), and markers in rules that the kit's stock blocks
+break too are not judged; ASAP7 has no LVS deck, so LVS traces metal and
+vias to the cells' pins; power and IR drop rest on the SRAMs' and the PLL's
+stated power.
+
+The top's final database (`make top-final`) is the ECO's with rows laid
+through the band of the tiles and their channels, which the floorplan leaves
+without rows. No cell moves; sign-off's placement legality check counts
+placement regions against an unbroken stack of rows and stopped with a
+range error without them.
 
 The pictures are the routed top with its eight tiles (`make top-picture`) and
 the routed tile (`make tile-final`, scaled down), committed under
@@ -51,9 +61,10 @@ the routed tile (`make tile-final`, scaled down), committed under
 
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Figures that involve the
-SRAMs rest on their typical-only views and are estimates. The tile's figures
-are from commit 546034f and the top's from commit b6f122c; the top's
-mutants and coverage are from CI's function run.
+SRAMs rest on their typical-only views and are estimates. Sign-off's figures
+are from the whole runs at commit 13a83ab, on the tile's layout of commit
+8f21c19 and the top's of commit b6f122c (with the final stage of commit
+9eb2df1); the own checks ran on those layouts (commit b6f122c).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -67,14 +78,15 @@ mutants and coverage are from CI's function run.
 | partition utilization | 48% | 47.3% of the core less the SRAMs | sign-off, tile figures |
 | near-square partition | | die 151.7 x 148.5 um | sign-off, tile |
 | SLVT share | at most 32% of cells | tile 4.3%, top 16.5% | flow reports, ECO netlist |
-| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top 0.32% on VDD, 1.97% on VSS, 0.49% on VDDA, fed at the bumps | sign-off |
+| cluster power | about 0.6 W and the spine (plan estimate) | 928 mW at SS on the workload: each tile 114.5 mW by its own run, the SRAMs at 4 mW each as the limits give them | sign-off, top |
+| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top **5.29% on VDD, 4.66% on VSS (open)**, 0.49% on VDDA, fed at the bumps with each tile at 114.5 mW | sign-off |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +75.7 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limit 50,000) | 21,894 logic cells, 16 banks | sign-off, tile |
 | top cells | about 16,000 (limit 32,000) | 15,507 logic cells at synthesis | synthesis |
-| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% / 100% | sign-off |
+| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20) | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
-| DRC, LVS | clean | tile clean; top LVS clean, top DRC not finished (open) | sign-off |
+| DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows) | sign-off |
 
 Two items of the top's sign-off are taken on their reasons and not verified
 by it: the operand ports' crossings and the asynchronous assertion of the
@@ -98,7 +110,7 @@ under `build/` is made from committed files.
 | `make xcheck` | no control output unknown after reset, for five orders of releasing the resets |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and Liberty views |
-| `make top-route` | the top to a routed layout on the tile's views |
+| `make top-route`, `make top-final` | the top to a routed layout on the tile's views, and to its ECO'd final database and GDS |
 | `make top-flat-timing`, `make top-skew`, `make top-pll-region` | the project's own flat checks across both levels |
 | `make scan-shift`, `make xcheck-netlist` | a shift through every scan chain of the routed netlists, and their run from X through reset; the `-negative` targets show each failing on a bad input |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists) under `build/views/` |
