@@ -67,7 +67,9 @@ views:
 # sign-off of every level from a clean checkout
 # Both layouts to GDS with their ECOs and views, the project's own checks
 # (scan shift and X checks of the routed netlists, flat timing, clock skew
-# and the PLL region), then the whole sign-off of the tile and of the top.
+# and the PLL region), then the whole sign-off of the tile and of the top,
+# and the top's IR drop with the tiles' loads at their pins, which reads
+# the reports of both runs.
 # Outside CI; the top's run needs most of the machine's memory.
 .PHONY: signoff
 signoff: views
@@ -75,3 +77,5 @@ signoff: views
 	  top-flat-timing top-skew top-pll-region FLAT_STAGE=eco
 	signoff run signoff/smem_tile.toml
 	signoff run signoff/titania_smem.toml
+	$(MAKE) top-ir
+	$(MAKE) top-ir-negative
