@@ -89,18 +89,79 @@ tiles counted only at their Liberty power). The drop failed on both rails:
 The earlier figures (0.32% on VDD, 1.97% on VSS, :doc:`top_scan_signoff`)
 were read with the tiles nearly idle and do not stand.
 
-Read from ``ir/VDD.voltage.csv`` of run E: each tile is one point at its
+Read from ``ir/VDD.voltage.csv`` of run E: each tile is one node at its
 centre, at 0.597 to 0.610 V of 0.63 V, tile 0 the highest and tiles 5 to 7
 the lowest. The cells of the strip along the tiles' south edge read 0.620
 to 0.623 V (at most 1.6%), and the spine's cells along their north edge
-0.627 to 0.628 V. So the grid around the tiles holds within 2%, and 11 to
-26 mV lie between it and the point at which the analysis draws each tile's
-181 mA. Whether that part is the grid over the tiles (M7 to M9 and the
-vias down to the tiles' M6 bars) or an effect of drawing a tile's load at
-one point is not settled by these runs. The plan sized the mesh for 74 mW a
-tile (3.5 W/mm2); the tile's own run gives 114.5 mW (5.1 W/mm2), and the
-plan's own scaling then puts the mesh alone near 2.7%. The grid is to be
-strengthened; the items stand in ``signoff/pending`` with these figures.
+0.627 to 0.628 V.
+
+Diagnosis. A probe ran the same solver (OpenROAD's analyze_power_grid) on
+sign-off's database of run E with the tiles' loads alone and sign-off's
+resistances, and read sign-off's 5.29% exactly; then with one layer's
+resistance taken a hundred times lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - taken as ideal
+     - VDD drop
+   * - nothing
+     - 5.29%
+   * - M6
+     - 0.47%
+   * - M6 and V6
+     - 0.44%
+   * - V6
+     - 5.17%
+   * - M7
+     - 4.63%
+   * - M8, M9, V7 and V8
+     - 4.42%
+
+(The probe is not kept; ``make top-ir`` below shows the same split with
+its two models.) So the drop lies in M6, and each tile meets the top's M7 straps through 378
+to 432 via arrays of 28 cuts (counted in the final DEF), spread over the
+tile. The analysis draws each tile's whole 181 mA at the one node at its
+centre, and that current runs along the tile's M6 pin bars (0.288 um wide,
+150 um long) to it. In the tile the cells draw the current all along the
+bars through the tile's own grid, and the tile's own run takes the bars
+as ideal sources (0.55% inside). The item is a limit of sign-off's
+analysis for this design, listed as a tool item.
+
+Own check standing in: ``make top-ir`` (``scripts/ir_tiles.tcl``) reads
+the final DEF with each tile at its run's power and every other instance at
+the power that sign-off's power check wrote, resistances from the kit's RC
+script (M8 and M9 as M7), the bump pins as sources, and judges each rail
+twice: the cells with every resistance as given, the tiles with M6 taken
+as ideal, that is at their pins. Run with the reports of runs C and E, on
+the final DEF that run E read (``make -j 4 top-ir``, 6 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - cells, every resistance as given
+     - tiles at their pins (M6 ideal)
+     - not judged: tiles' nodes as sign-off draws them
+   * - VDD
+     - 1.563% (9.8 mV, strip under tile 0)
+     - 0.314% (2.0 mV, tile 7)
+     - 5.283%
+   * - VSS
+     - 1.810% (11.4 mV, strip under tile 0)
+     - 0.221% (1.4 mV, tile 7)
+     - 4.660%
+
+The last column equals sign-off's 5.29% and 4.66%: the check's model with
+every resistance as given is sign-off's. Both judged figures are within
+2%; the cells' figure keeps the pull of the tiles' point loads on the grid
+and so errs high.
+
+With the tiles at ten times their power (``make top-ir-negative``) the
+tiles' VDD run reads 3.135% and fails, as it must. Left out: a flat
+analysis through the tiles' own grid, and the drop along the tiles' bars
+between the top's vias and the tiles' own grid, which neither level's run
+counts.
 
 Verdict
 -------

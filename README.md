@@ -29,14 +29,27 @@ SIGNOFF PASS (27 checks, commit 13a83ab;
 `titania_smem` is **not signed off**: its whole run after the tile's (commit
 13a83ab, 56 minutes; [runs/top_signoff.rst](runs/top_signoff.rst)) passed 28
 checks, DRC, LVS, placement, gatesim, mutants and levels among them, and
-failed the static IR drop: 5.29% on VDD and 4.66% on VSS at the tiles,
+failed the static IR drop at the tiles: 5.29% on VDD and 4.66% on VSS
 against 2%. That run is the first to draw each tile at its own run's
-114.5 mW (928 mW in all); the earlier ones found no tile run beside them and
-drew the tiles at their Liberty power only. The top's grid was sized for
-74 mW a tile, and is to be mended. The top has scan chains in every clock
-domain and its clock tree balanced against the tiles', and its layout
-passes the project's own checks across both levels. What is open stands in
+114.5 mW (928 mW in all). What is open stands in
 [signoff/pending](signoff/pending).
+
+The IR drop item is a limit of the sign-off command's analysis: it draws
+each tile's whole load at one node at the tile's centre, so the tile's
+181 mA runs along its thin M6 pin bars to that node, while the tile's cells
+draw it all along the bars and the tile's own run takes the bars as ideal.
+Each tile meets the top grid through some 400 via arrays, and the drop
+lies almost wholly in M6. The project's `make top-ir` stands in for it:
+with every resistance as the kit gives it, it reads sign-off's figures at
+the tiles' nodes (5.283% and 4.660%) and 1.563% (VDD) and 1.810% (VSS) at
+the cells; with each tile's load at its pins (M6 ideal), 0.314% and 0.221%
+at the tiles. It fails, as it must, with the tiles at ten times their
+power. A flat analysis through the tiles' own grid has not
+been run.
+
+The top has scan chains in every clock domain and its clock tree balanced
+against the tiles', and its layout passes the project's own checks across
+both levels.
 
 What the sign-off runs leave out, as their notes say: DRC is run on a fifth
 of each die's 10 um windows, drawn by the command (702 of 3,510 at the top,
@@ -79,7 +92,8 @@ are from the whole runs at commit 13a83ab, on the tile's layout of commit
 | near-square partition | | die 151.7 x 148.5 um | sign-off, tile |
 | SLVT share | at most 32% of cells | tile 4.3%, top 16.5% | flow reports, ECO netlist |
 | cluster power | about 0.6 W and the spine (plan estimate) | 928 mW at SS on the workload: each tile 114.5 mW by its own run, the SRAMs at 4 mW each as the limits give them | sign-off, top |
-| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top **5.29% on VDD, 4.66% on VSS (open)**, 0.49% on VDDA, fed at the bumps with each tile at 114.5 mW | sign-off |
+| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top 5.29% on VDD and 4.66% on VSS at the tiles (open, a limit of the analysis), 0.49% on VDDA, fed at the bumps with each tile at 114.5 mW | sign-off |
+| static IR drop, tiles' loads at their pins | 2% top | VDD 0.314% at the tiles, 1.563% at the cells; VSS 0.221% and 1.810% | own `make top-ir` |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +75.7 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limit 50,000) | 21,894 logic cells, 16 banks | sign-off, tile |
@@ -113,6 +127,7 @@ under `build/` is made from committed files.
 | `make top-route`, `make top-final` | the top to a routed layout on the tile's views, and to its ECO'd final database and GDS |
 | `make top-flat-timing`, `make top-skew`, `make top-pll-region` | the project's own flat checks across both levels |
 | `make scan-shift`, `make xcheck-netlist` | a shift through every scan chain of the routed netlists, and their run from X through reset; the `-negative` targets show each failing on a bad input |
+| `make top-ir` | the top's static IR drop with each tile's load at its pins, after both sign-off runs; `top-ir-negative` shows it failing |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists) under `build/views/` |
 | `make signoff` | every level to GDS with its views, the project's own checks, and the whole sign-off of each level |
 
