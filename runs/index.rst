@@ -199,6 +199,16 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 0
      - 4,975
+   * - :doc:`top_signoff`
+     - top
+     - sign-off, OPEN (ir, a tool item)
+     - 7ee117d
+     - +0.5
+     - 0
+     - +10.4
+     - 
+     - 0
+     - 4,975
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

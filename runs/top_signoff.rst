@@ -15,6 +15,9 @@ netlist, SPEF and wires are unchanged since) and the tile's of commit
   13a83ab, started beside C, 75 minutes: SIGNOFF FAIL on levels alone.
 * E: ``signoff run signoff/titania_smem.toml -j 14 --record`` at commit
   13a83ab, alone, 56 minutes: SIGNOFF FAIL on ir alone.
+* F: the same with ``-j 12`` at commit 7ee117d, once the IR items were
+  listed as tool items (``signoff/pending``), 45 minutes: SIGNOFF OPEN, 28
+  passed, open: ir, with the same figures as E.
 
 Placement legality
 ------------------
@@ -184,6 +187,15 @@ Top (run E):
          constrained (19), sdc (24), drc, levels, goals
    FAIL  ir           1 of 3 items passed
    SIGNOFF FAIL titania_smem (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Run F, with the IR items listed:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 3 items passed
+           fail drop/VDD: 5.2876 % (at most 2), 33.3 mV at u_tile6 (1054.32, 79.197) [open: tool: ...]
+           fail drop/VSS: 4.6641 % (at most 2), 29.4 mV at u_tile0 (77.139, 81.513) [open: tool: ...]
+   SIGNOFF OPEN titania_smem (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 Figures of run E (report.json): setup +0.541 ps (func, SS), hold +10.4 ps,
 timed endpoints 38,963, power 928.1 mW (SS), IR drop 5.29% (VDD), 4.66%

@@ -26,12 +26,13 @@ other function checks.
 The tile partition `smem_tile` is signed off: its whole sign-off run gave
 SIGNOFF PASS (27 checks, commit 13a83ab;
 [runs/tile_signoff.rst](runs/tile_signoff.rst)). The top level
-`titania_smem` is **not signed off**: its whole run after the tile's (commit
-13a83ab, 56 minutes; [runs/top_signoff.rst](runs/top_signoff.rst)) passed 28
-checks, DRC, LVS, placement, gatesim, mutants and levels among them, and
-failed the static IR drop at the tiles: 5.29% on VDD and 4.66% on VSS
-against 2%. That run is the first to draw each tile at its own run's
-114.5 mW (928 mW in all). What is open stands in
+`titania_smem` is **not signed off**: its whole run after the tile's gave
+SIGNOFF OPEN (commit 7ee117d, 45 minutes;
+[runs/top_signoff.rst](runs/top_signoff.rst)): 28 checks passed, DRC, LVS,
+placement, gatesim, mutants and levels among them, and the static IR drop
+at the tiles, 5.29% on VDD and 4.66% on VSS against 2%, is open as a tool
+item. The runs from commit 13a83ab on are the first to draw each tile at
+its own run's 114.5 mW (928 mW in all). What is open stands in
 [signoff/pending](signoff/pending).
 
 The IR drop item is a limit of the sign-off command's analysis: it draws
@@ -75,7 +76,7 @@ the routed tile (`make tile-final`, scaled down), committed under
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Figures that involve the
 SRAMs rest on their typical-only views and are estimates. Sign-off's figures
-are from the whole runs at commit 13a83ab, on the tile's layout of commit
+are from the whole runs at commits 13a83ab (tile) and 7ee117d (top), on the tile's layout of commit
 8f21c19 and the top's of commit b6f122c (with the final stage of commit
 9eb2df1); the own checks ran on those layouts (commit b6f122c).
 
