@@ -28,3 +28,9 @@ top_supply_layer = "M6"
 [power]
 corner = "SS"
 macro_mw.fakeram_256x64 = 4.0     # full access
+
+# Outline at the specification's 48% utilization: 5,036 um2 of standard cells
+# at RTL freeze over the core less sixteen 702 um2 SRAMs, plus the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 22400.0

@@ -79,3 +79,9 @@ macro_mw.cluster_pll = 3.0        # on VDDA
 [[goal]]
 figure = "bench_operand_issue_pct"
 min = 90.0
+
+# Outline: eight tiles at their outline in one row, channels of at most 12 um,
+# the operand buffer strip and the 110 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 345600.0
