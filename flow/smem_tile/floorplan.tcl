@@ -39,11 +39,10 @@ set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
 # core size
 # Utilization is the final cell area (taps and fill aside) over the core
-# less the SRAMs. The final area is the synthesized area, plus what the scan
-# flops add over the plain ones, plus 12% for repair buffers, hold buffers
-# and the clock tree. With the planned 4,500 um2 of final cells and 16 SRAMs
-# (11,236 um2) the core is 4,500 / 0.48 + 11,236 = 20,611 um2, about 144 um
-# on a side.
+# less the SRAMs. The final area is the one the tile's sign-off measured
+# (final_cell_area in the settings); the synthesized area, with what the
+# scan flops add, is reported beside it. With 16 SRAMs (11,236 um2) the
+# core is 5,036 / 0.48 + 11,236 = 21,727 um2, about 147.4 um on a side.
 foreach lib [$db getLibs] {
   set site_object [$lib findSite $site]
   if {$site_object ne "NULL"} break
@@ -58,8 +57,7 @@ foreach inst [$block getInsts] {
   set extra [expr {[um [$twin getWidth]] - [um [[$inst getMaster] getWidth]]}]
   set scan_area [expr {$scan_area + $extra * $row_height}]
 }
-set growth 1.12
-set final_area [expr {($cell_area + $scan_area) * $growth}]
+set final_area $final_cell_area
 set core_area [expr {$final_area / $utilization + $sram_area}]
 
 # SRAM grid
@@ -86,13 +84,19 @@ set core_width [expr {max(sqrt($core_area), 6 * $column_pitch + 3 * $channel_lea
 set channel [expr {floor(($core_width - 6 * $column_pitch) / 3 / $site_width) * $site_width}]
 set core_width [expr {6 * $column_pitch + 3 * $channel}]
 set core_height [expr {max($core_area / $core_width, 3 * $slot_pitch + 2 * $strip_least)}]
-set strip [expr {ceil(($core_height - 3 * $slot_pitch) / 2 / $row_height) * $row_height}]
+# The strips are whole rows, rounded down, so that utilization comes out at
+# 48% or just over it and the outline within its limit.
+set strip [expr {floor(($core_height - 3 * $slot_pitch) / 2 / $row_height) * $row_height}]
 set core_height [expr {3 * $slot_pitch + 2 * $strip}]
 
 # outline
 set margin [expr {4 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+if {$die_width * $die_height > $die_area_max} {
+  fail_stage [format "die %.2f x %.2f um = %.1f um2, over %.1f" $die_width $die_height \
+    [expr {$die_width * $die_height}] $die_area_max]
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -112,9 +116,19 @@ set south_slot [dbu [expr {$margin + $strip}]]
 while {($south_slot + $pin_center - $track_origin) % $track_step} {
   incr south_slot $row_dbu
 }
+# The SRAMs move by the smaller of the two steps that put them on tracks,
+# up or down.
 set shift [expr {[um $south_slot] - $margin - $strip}]
+set step_down [expr {$shift - [um $align_dbu]}]
+if {abs($step_down) < $shift && $strip + $step_down >= $strip_least} {
+  set shift $step_down
+  set south_slot [expr {$south_slot - $align_dbu}]
+}
 if {$strip - $shift < $strip_least} {
   fail_stage "the north strip is [expr {$strip - $shift}] um once the SRAMs are on tracks"
+}
+if {$strip + $shift < $strip_least} {
+  fail_stage "the south strip is [expr {$strip + $shift}] um once the SRAMs are on tracks"
 }
 
 set sram_names [lsort -dictionary [lmap inst $srams { $inst getName }]]
@@ -197,10 +211,10 @@ place_pins -hor_layers M4 -ver_layers $pin_layer_north_south \
 set report [open $reports/floorplan.rpt w]
 puts $report [format "cells after synthesis   %8.1f um2" $cell_area]
 puts $report [format "scan flops              %8d (+%.1f um2)" $plain_flops $scan_area]
-puts $report [format "final cells, estimate   %8.1f um2" $final_area]
+puts $report [format "final cells, planned   %8.1f um2" $final_area]
 puts $report [format "SRAMs                   %8d (%.1f um2)" [llength $srams] $sram_area]
 puts $report [format "core                    %8.2f x %.2f um" $core_width $core_height]
-puts $report [format "die                     %8.2f x %.2f um" $die_width $die_height]
+puts $report [format "die                     %8.2f x %.2f um (%.1f um2, at most %.1f)" $die_width $die_height [expr {$die_width * $die_height}] $die_area_max]
 puts $report [format "bank channel            %8.2f um" $channel]
 puts $report [format "south strip             %8.2f um" [expr {$strip + $shift}]]
 puts $report [format "north strip             %8.2f um" [expr {$strip - $shift}]]

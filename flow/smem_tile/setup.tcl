@@ -23,7 +23,13 @@ set pin_layer_north_south M5
 set supply_pin_layer M6
 
 # floorplan targets
+# The core is sized for the final standard-cell area that the tile's
+# sign-off measured at RTL freeze (5,035.8 um2, taps and fill aside), so
+# that the placed design sits at the specification's 48%. The outline that
+# follows must stay within the limits' die area.
 set utilization 0.48
+set final_cell_area 5036.0
+set die_area_max 22400.0
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 
