@@ -94,3 +94,37 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $::hold_delay_cells
 }
+
+# Hold repair with a margin of their own on paths from or to some ports.
+# Their port buffers keep their size, and their paths get plain buffers
+# only, in a second pass over every endpoint: a delay cell there costs two
+# to three times at the slow corner what it buys at the fast one. Without
+# a margin of their own they are left to a later stage.
+proc repair_hold_ports {margin ports {port_margin ""}} {
+  set buffers {}
+  foreach port $ports {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      lappend buffers [get_cells -of_objects $pin]
+    }
+  }
+  set inputs [get_ports -quiet $ports -filter "direction == input"]
+  set outputs [get_ports -quiet $ports -filter "direction == output"]
+  set_dont_touch $buffers
+  if {[llength $inputs]} {
+    set_false_path -hold -from $inputs
+  }
+  if {[llength $outputs]} {
+    set_false_path -hold -to $outputs
+  }
+  repair_hold $margin
+  if {[llength $inputs]} {
+    unset_path_exceptions -hold -from $inputs
+  }
+  if {[llength $outputs]} {
+    unset_path_exceptions -hold -to $outputs
+  }
+  if {$port_margin ne ""} {
+    repair_timing -hold -hold_margin $port_margin
+  }
+  unset_dont_touch $buffers
+}

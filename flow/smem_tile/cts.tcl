@@ -132,11 +132,13 @@ set static [lmap port [all_inputs -no_clocks] {
 }]
 set arrivals [pin_arrivals [tree_sinks] $corners]
 set means [dict map {corner times} $arrivals { mean_of [dict values $times] }]
+set operand_registers [lmap pin [port_registers [get_ports $operand_inputs] {}] { get_full_name $pin }]
 set late_branches {}
 foreach pin [port_registers $static [all_outputs]] {
+  set limit [expr {[get_full_name $pin] in $operand_registers ? $operand_lift_limit : $branch_lift_limit}]
   set late 0
   dict for {corner mean} $means {
-    if {[dict get $arrivals $corner [get_full_name $pin]] - $mean > $branch_lift_limit} {
+    if {[dict get $arrivals $corner [get_full_name $pin]] - $mean > $limit} {
       set late 1
     }
   }
@@ -208,7 +210,7 @@ scan_write_list $build/scan_chains.tsv $chain_rows
 # repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold_ports $hold_margin [get_ports $operand_inputs] $operand_hold_margin
 detailed_placement
 global_connect
 

@@ -182,7 +182,7 @@ scan_write_list $build/spine_chains.tsv $chain_rows
 # difference between estimated and extracted wires.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold_ports $hold_margin [get_ports $operand_ports] $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

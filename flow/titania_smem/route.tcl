@@ -30,7 +30,10 @@ route_globally -congestion_iterations 50 -congestion_report_file $reports/route_
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+# Hold on the operand ports waits for extracted wires in the ECO: on the
+# global route's estimates it took 2,000 buffers that the routed top did
+# not need.
+repair_hold_ports $hold_margin [get_ports $operand_ports]
 detailed_placement
 check_placement -verbose
 set overflow [route_globally -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt]

@@ -110,6 +110,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set test_clock_mux u_clock_reset.u_core_clock_mux.u_mux
 set test_clock_pin B1
 set hold_margin 10
+# The operand ports' buffers keep their size in hold repair, and their
+# paths get plain buffers. Sized up to delay cells, an input's buffer took
+# 76 ps at the slow corner and an output's 82 ps, out of the 40 ps that lie
+# between the top's operand budget and the tile's.
+set operand_ports {op_t*}
 # A delay buffer in front of a tile's clock pin adds about this much (ps).
 set tile_balance_buffer BUFx4_ASAP7_75t_R
 set tile_balance_step 35.0
