@@ -88,7 +88,7 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold $hold_margin
+repair_hold_ports $hold_margin [get_ports $operand_ports] $hold_margin
 
 # scan inputs
 # Shift mode is never repaired by the flow, whose constraints hold scan_in
@@ -139,9 +139,18 @@ set clear_pins [get_pins -hierarchical *u_lock_sync.stage_n*/RESETN]
 if {[llength $clear_pins] != 2} {
   fail_stage "[llength $clear_pins] clear pins of the lock synchronizer, expected 2"
 }
-for {set step 0} {$step < $scan_delay_count} {incr step} {
-  insert_buffer -buffer_cell $scan_delay_buffer -load_pins $clear_pins \
-    -buffer_name lock_clear_delay$step -net_name lock_clear_delay$step
+# Hold repair may have split the clears' net, so each net gets its own.
+set clear_nets {}
+foreach pin $clear_pins {
+  dict lappend clear_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set group 0
+dict for {net pins} $clear_nets {
+  for {set step 0} {$step < $scan_delay_count} {incr step} {
+    insert_buffer -buffer_cell $scan_delay_buffer -load_pins $pins \
+      -buffer_name lock_clear_delay${group}_$step -net_name lock_clear_delay${group}_$step
+  }
+  incr group
 }
 
 detailed_placement
