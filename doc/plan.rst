@@ -484,9 +484,10 @@ table of :doc:`interface`.
 Timing budgets
 --------------
 
-Budgets are given against the clock edge at the port. Uncertainty is 27 ps for
-setup and 8 ps for hold on all clocks in both modes, and what is left for the
-cluster is the period less the outside budget and the setup uncertainty.
+Budgets are given against the mean clock arrival at the registers of the
+level that owns the port. Uncertainty is 27 ps for setup and 8 ps for hold on
+all clocks in both modes, and what is left for the cluster is the period less
+the outside budget and the setup uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -501,11 +502,26 @@ cluster is the period less the outside budget and the setup uncertainty.
      - 909 ps
      - 590 ps (65%)
      - 292 ps
-   * - operand, at the tile pin
+   * - operand, at the tile pin, in and out
      - ``clk_core``
      - 909 ps
-     - 630 ps
-     - 252 ps
+     - 670 ps, 690 ps
+     - 212 ps, 192 ps
+   * - tile north inputs and outputs
+     - ``clk_core``
+     - 909 ps
+     - 600 ps
+     - 282 ps
+   * - tile descriptor row and offset fields
+     - ``clk_core``
+     - 909 ps
+     - 500 ps
+     - 382 ps
+   * - tile status outputs, request tag
+     - ``clk_core``
+     - 909 ps
+     - 560 ps, 570 ps
+     - 322 ps, 312 ps
    * - AXI4
      - ``clk_noc``
      - 833 ps
@@ -516,19 +532,39 @@ cluster is the period less the outside budget and the setup uncertainty.
      - 2.5 ns
      - 1.1 ns
      - 1.37 ns
-   * - all ports in shift mode
+   * - all ports in shift mode, top
      - shift clocks
      - 10 ns
      - 4 ns
      - 5.97 ns
+   * - all ports in shift mode, tile
+     - shift clocks
+     - 10 ns
+     - 6 ns
+     - 3.97 ns
 
 The MAC arrays spend most of the cycle fanning operands out, so they get 65% of
-it. Between the cluster pin and the tile pin each operand signal passes one
-buffer in the strip under the tile, driving 5 fF at the pin, and its wire,
-about 40 ps. A tile closed to 292 ps alone would fail at the top on all its
-operand outputs, so the tile's operand budgets are 630 ps, which leaves about
-250 ps from output register to pin and from pin to request register. One set
-of budgets serves all eight placements.
+it. One set of tile budgets serves all eight placements, and the minimum
+delay is zero on every tile port. We first gave the tile 630 ps on its
+operand ports, the 590 ps plus about 40 ps for the strip buffer and its
+wire. The check of every tile pin at every placement (``make
+top-placement-budgets``) measured 645 to 710 ps at the tile pins: the
+forwarded clock passes a buffer at the top as well, and under derating the
+tile's ``clk_mac`` and its operand registers drift apart by some 20 ps,
+which neither level can take back from the other. The tile now takes 670 ps
+on its inputs and 690 ps on its outputs. Its operand inputs keep a hold margin of 2 ps instead of 10 and
+get no delay cells, because each ps of hold buffer at the fast corner costs
+two at the slow corner on these paths.
+
+The first plan had a spine register next to every tile, so that the north
+ports could share the period evenly. The return network's side stages and
+the request arbiter serve four tiles each from the middle of the row, so the
+far tiles see up to 600 ps at their north pins. The tile's north budgets
+are therefore 600 ps, except where the tile's own paths are longer: the
+descriptor's row and offset fields feed the address generator and keep
+500 ps, the status outputs 560 ps and the request tag 570 ps. In shift mode
+the top's scan inputs and outputs pass delay chains on their way to the
+tiles, so the tile takes 6 ns of the 10 ns shift period outside.
 
 Each clock crossing is one of the listed schemes (two-flop synchronizer, Gray
 pointer FIFO or qualified data) and is bounded by a maximum delay equal to the

@@ -24,25 +24,43 @@ sdc = ["constraints/smem_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/smem_tile/shift.sdc"]
 
-# Operand ports: the top's 590 ps plus its port buffer and wire (about 40 ps)
+# Port budgets from the top's arrivals at the tile pins over the eight
+# placements (doc/plan.rst, Budgets)
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
-input_ns = [0.0, 0.63]
-output_ns = [0.0, 0.63]
+input_ns = [0.0, 0.67]
+output_ns = [0.0, 0.69]
 
-# North ports face registers placed beside the tile, half a period each way
+[[timing.port]]
+name = ["desc_row_len*", "desc_row_count*", "desc_offset*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["stat_*"]
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["rdreq_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4545]
-output_ns = [0.0, 0.4545]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = ["*"]

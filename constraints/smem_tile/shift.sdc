@@ -33,7 +33,9 @@ set_load 5 [all_outputs]
 # With scan_mode high the reset synchronizer is bypassed, so rst_core_n is an
 # ordinary input from the tester here.
 set outside [at_mean_arrival clk_core]
-set shift_budget 4000
+# The top's scan inputs and outputs pass delay chains on their way to the
+# tiles, so the tile takes 6 ns of the 10 ns period outside.
+set shift_budget 6000
 set inputs [get_ports {op_rd*_req_* op_sem_release_* desc_valid desc_mcast desc_src* desc_row_len* \
   desc_row_count* desc_stride* desc_buffer* desc_sem* desc_offset* desc_post rdreq_ready mcreq_ready \
   fill_* scan_in* rst_core_n}]
