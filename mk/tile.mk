@@ -168,8 +168,10 @@ $(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/equiv.stamp
 	@touch $@
 
 # floorplan and scan targets on the placed design
-$(TILE_BUILD)/reports/check_floorplan.rpt: $(TILE_BUILD)/4_place.def scripts/check_floorplan.tcl flow/smem_tile/setup.tcl
+$(TILE_BUILD)/reports/check_floorplan.rpt: $(TILE_BUILD)/4_place.def scripts/check_floorplan.tcl scripts/limits.tcl \
+  flow/smem_tile/setup.tcl signoff/smem_tile.limits.toml
 	FLOW_LEFS="$(TILE_LEFS)" FLOW_DEF=$(TILE_BUILD)/4_place.def FLOW_SETUP=flow/smem_tile/setup.tcl \
+	  FLOW_STAGE=placed FLOW_LIMITS=signoff/smem_tile.limits.toml \
 	  openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@

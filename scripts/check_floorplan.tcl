@@ -1,4 +1,4 @@
-# A placed tile and its flow settings against the floorplan and scan targets
+# The placed or final tile and its flow settings against the floorplan and scan targets
 
 set failures 0
 proc result {name ok detail} {
@@ -9,9 +9,32 @@ proc result {name ok detail} {
   }
 }
 
-# settings of the flow
+# The placed layout has no tree, repair or signal wires yet, so its
+# utilization is held to a wider band than the final one.
+set stage [expr {[info exists ::env(FLOW_STAGE)] ? $::env(FLOW_STAGE) : ""}]
+if {$stage ni {placed final}} {
+  puts "FAIL  stage                  FLOW_STAGE is \"$stage\", not placed or final"
+  exit 1
+}
+
+foreach variable {FLOW_DEF FLOW_LEFS FLOW_SETUP FLOW_LIMITS} {
+  if {![info exists ::env($variable)]} {
+    puts "FAIL  inputs                 $variable is not set"
+    exit 1
+  }
+}
+foreach path [list $::env(FLOW_DEF) {*}$::env(FLOW_LEFS) $::env(FLOW_SETUP) $::env(FLOW_LIMITS)] {
+  if {![file exists $path]} {
+    puts "FAIL  inputs                 no $path"
+    exit 1
+  }
+}
+
+# settings of the flow and the sign-off limits
 set ::env(FLOW_BUILD) [file dirname $::env(FLOW_DEF)]
 source $::env(FLOW_SETUP)
+source scripts/limits.tcl
+set limits [read_limits $::env(FLOW_LIMITS)]
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
@@ -24,8 +47,11 @@ set core [$block getCoreArea]
 
 # targets of the specification
 set target_utilization 0.48
-set utilization_band 0.06
-set top_layer M6
+set utilization_band [dict get {placed 0.06 final 0.01} $stage]
+set aspect_band 0.1
+set slvt_max 0.32
+set top_layer [limit $limits routing.top_layer]
+set die_area_limit [limit $limits goal.die_area_um2.max]
 set chains_expected 2
 
 # flow settings
@@ -34,31 +60,65 @@ result settings_layers [expr {[lindex [split $signal_layers -] end] eq $top_laye
   [lindex [split $clock_layers -] end] eq $top_layer && $supply_pin_layer eq $top_layer}] \
   "signals $signal_layers, clock $clock_layers, supply pins $supply_pin_layer"
 result settings_chains [expr {$scan_chains == $chains_expected}] "$scan_chains chains"
+result settings_die_area [expr {[info exists die_area_max] && $die_area_max == $die_area_limit}] \
+  "flow holds the die to [expr {[info exists die_area_max] ? "$die_area_max um2" : "no limit"}]"
 
-# utilization: cells (taps and fill aside) over the core less the SRAMs
+# cells by kind
+# Cells are the standard cells other than taps (WELLTAP), fill and decap
+# (SPACER). Tie cells count.
 set macros {}
 set cells {}
+set physical 0
+set slvt 0
+set slvt_physical 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set type [$master getType]
+  set low_vt [string match *_SL [$master getName]]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] eq "CORE"} {
+  } elseif {$type in {CORE_WELLTAP CORE_SPACER}} {
+    incr physical
+    incr slvt_physical $low_vt
+  } elseif {[string match CORE* $type]} {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    incr slvt $low_vt
   }
 }
+if {![llength $cells]} {
+  puts "FAIL  cells                  no standard cells in $::env(FLOW_DEF)"
+  exit 1
+}
+
+# utilization: cells over the core less the SRAMs
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
-set placed [expr {$cell_area / ($core_area - $macro_area)}]
-result utilization [expr {abs($placed - $target_utilization) <= $utilization_band}] \
-  [format "%.1f%% (target %.0f%% +- %.0f)" [expr {100 * $placed}] [expr {100 * $target_utilization}] \
-    [expr {100 * $utilization_band}]]
+set free_area [expr {$core_area - $macro_area}]
+set measured [expr {$cell_area / $free_area}]
+set planned [expr {$final_cell_area / $free_area}]
+result utilization [expr {abs($measured - $target_utilization) <= $utilization_band}] \
+  [format "%.1f%% of %.0f um2, %s (target %.0f%% +- %.0f; planned final %.1f%% of %.0f um2)" \
+    [expr {100 * $measured}] $free_area $stage [expr {100 * $target_utilization}] \
+    [expr {100 * $utilization_band}] [expr {100 * $planned}] $final_cell_area]
+
+# outline
+set die_area [expr {[$die dx] * [$die dy] / $dbu / $dbu}]
+result die_area [expr {$die_area <= $die_area_limit}] [format "die %.2f x %.2f um = %.1f um2 (at most %.1f)" \
+  [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] $die_area $die_area_limit]
 set aspect [expr {double([$core dy]) / [$core dx]}]
-result outline [expr {$aspect > 0.9 && $aspect < 1.1}] [format "core %.1f x %.1f um" \
-  [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}]]
+result outline [expr {abs($aspect - 1) < $aspect_band}] [format "core %.2f x %.2f um, height over width %.3f" \
+  [expr {[$core dx] / $dbu}] [expr {[$core dy] / $dbu}] $aspect]
+
+# SLVT share, taps, fill and decap aside
+set slvt_share [expr {double($slvt) / [llength $cells]}]
+set slvt_share_all [expr {double($slvt + $slvt_physical) / ([llength $cells] + $physical)}]
+result slvt_share [expr {$slvt_share <= $slvt_max}] \
+  [format "%.1f%% of %d cells (at most %.0f%%); %.1f%% with %d taps, fill and decap" \
+    [expr {100 * $slvt_share}] [llength $cells] [expr {100 * $slvt_max}] [expr {100 * $slvt_share_all}] $physical]
 
 # SRAM columns
 # Every SRAM is R0 (pins west) or MY (pins east), and looks across a channel
@@ -164,7 +224,9 @@ set clock_x [expr {([[$clock_pin getBBox] xMin] - [$die xMin]) / double([$die dx
 result clock_pin [expr {$clock_x > 0.45 && $clock_x < 0.55}] [format "clk_core at %.0f%% of the north edge" \
   [expr {100 * $clock_x}]]
 
-# routing layers: supply shapes up to M6 (the placed design has no signal wires)
+# routing layers
+# Supply shapes and signal wires up to M6. The placed layout has no signal
+# wires, and the final one must have them.
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -177,8 +239,37 @@ foreach net [$block getNets] {
     }
   }
 }
-result routing_layers [expr {![llength $high]}] \
-  [expr {[llength $high] ? "[llength $high] shapes, first [lindex $high 0]" : "nothing above $top_layer"}]
+set routed 0
+set decoder [odb::new_dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  incr routed
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend high "[$net getName] on [$layer getName]"
+      break
+    }
+  }
+}
+if {[llength $high]} {
+  set detail "[llength $high] nets or shapes, first [lindex $high 0]"
+} elseif {($routed > 0) != ($stage eq "final")} {
+  set detail "$routed signal nets routed in the $stage layout"
+} else {
+  set detail "nothing above $top_layer, $routed signal nets routed"
+}
+result routing_layers [expr {![llength $high] && ($routed > 0) == ($stage eq "final")}] $detail
 
 # scan chains
 # Follow each chain from scan_in[i] through buffers and inverters to
@@ -244,8 +335,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set last $name
     set net [[$object findITerm QN] getNet]
   }
+  # matched without the escapes of bracketed names, as the stitcher does
   foreach pattern $synchronizer_first_stages {
-    if {[string match $pattern $last]} {
+    if {[string first ".$pattern" [string map {\\ {}} $last]] >= 0} {
       lappend chain_faults "chain $chain ends on $last"
     }
   }
@@ -298,6 +390,18 @@ foreach name [dict keys $scan_all] {
 }
 result scan_enable [expr {!$loose && $deepest > 0}] \
   [expr {$loose ? "$loose scan flops not on $scan_enable_port" : "repeater tree of up to $deepest levels"}]
+
+# figures
+puts [format "FIGURE utilization_pct %.2f" [expr {100 * $measured}]]
+puts [format "FIGURE planned_utilization_pct %.2f" [expr {100 * $planned}]]
+puts [format "FIGURE cell_area_um2 %.1f" $cell_area]
+puts [format "FIGURE die_area_um2 %.1f" $die_area]
+puts [format "FIGURE core_aspect %.3f" $aspect]
+puts [format "FIGURE slvt_pct %.2f" [expr {100 * $slvt_share}]]
+puts [format "FIGURE slvt_pct_with_physical %.2f" [expr {100 * $slvt_share_all}]]
+puts "FIGURE cells [llength $cells]"
+puts "FIGURE cells_with_physical [expr {[llength $cells] + $physical}]"
+puts "FIGURE scan_chains [llength $chain_report]"
 
 if {$failures} {
   puts "$failures checks failed"
