@@ -505,9 +505,9 @@ the outside budget and the setup uncertainty.
    * - operand, at the tile pin, in and out
      - ``clk_core``
      - 909 ps
-     - 670 ps, 690 ps
-     - 212 ps, 192 ps
-   * - tile north inputs and outputs
+     - 670 ps, 720 ps
+     - 212 ps, 162 ps
+   * - tile north ports
      - ``clk_core``
      - 909 ps
      - 600 ps
@@ -517,11 +517,11 @@ the outside budget and the setup uncertainty.
      - 909 ps
      - 500 ps
      - 382 ps
-   * - tile status outputs, request tag
+   * - tile status outputs, request address and tag
      - ``clk_core``
      - 909 ps
-     - 560 ps, 570 ps
-     - 322 ps, 312 ps
+     - 560, 610 and 570 ps
+     - 322, 272 and 312 ps
    * - AXI4
      - ``clk_noc``
      - 833 ps
@@ -544,27 +544,36 @@ the outside budget and the setup uncertainty.
      - 3.97 ns
 
 The MAC arrays spend most of the cycle fanning operands out, so they get 65% of
-it. One set of tile budgets serves all eight placements, and the minimum
-delay is zero on every tile port. We first gave the tile 630 ps on its
-operand ports, the 590 ps plus about 40 ps for the strip buffer and its
-wire. The check of every tile pin at every placement (``make
-top-placement-budgets``) measured 645 to 710 ps at the tile pins: the
-forwarded clock passes a buffer at the top as well, and under derating the
-tile's ``clk_mac`` and its operand registers drift apart by some 20 ps,
-which neither level can take back from the other. The tile now takes 670 ps
-on its inputs and 690 ps on its outputs. Its operand inputs keep a hold margin of 2 ps instead of 10 and
-get no delay cells, because each ps of hold buffer at the fast corner costs
-two at the slow corner on these paths.
+it. One set of tile budgets serves all eight placements. The minimum delay
+is zero on every input and operand output, and the north outputs hold 15 ps
+past the mean arrival.
 
-The first plan had a spine register next to every tile, so that the north
-ports could share the period evenly. The return network's side stages and
-the request arbiter serve four tiles each from the middle of the row, so the
-far tiles see up to 600 ps at their north pins. The tile's north budgets
-are therefore 600 ps, except where the tile's own paths are longer: the
-descriptor's row and offset fields feed the address generator and keep
-500 ps, the status outputs 560 ps and the request tag 570 ps. In shift mode
-the top's scan inputs and outputs pass delay chains on their way to the
-tiles, so the tile takes 6 ns of the 10 ns shift period outside.
+We first gave the tile 630 ps on its operand ports, the 590 ps plus about
+40 ps for the strip buffer and its wire, and half the period on its north
+ports. The check of every tile pin at every placement (``make
+top-placement-budgets``) found the top up to 150 ps past those budgets.
+On the operand ports the forwarded clock passes a buffer at the top as well,
+and under derating the tile's ``clk_mac`` and its operand registers drift
+apart by some 20 ps, which neither level can take back from the other. The
+tile now takes 670 ps on its operand inputs and 720 ps on its outputs. The first plan also had a spine register
+next to every tile. The return network's side stages and the request
+arbiter serve four tiles each from the middle of the row, so the far tiles
+see up to 600 ps at their north pins, while at the tiles next to the middle
+the spine's registers fire before the tile's. The north budgets are
+therefore 600 ps, except where the tile's own paths are longer (the
+descriptor's row and offset fields, the status outputs and the request
+address and tag), and the top pads its side of the north inputs with a
+50 ps hold margin against the tile's view, which reads some 45 ps more
+lenient than the budget there. In shift mode the top's scan inputs and
+outputs pass delay chains on their way to the tiles, so the tile takes 6 ns
+of the 10 ns shift period outside.
+
+Hold repair spends more than it buys on the port paths. A hold buffer adds
+12 to 30 ps at the fast corner and two to three times as much at the slow
+one, so both levels keep the port buffers at their size and give the port
+paths plain buffers only, with a margin of 2 ps in the tile. The tile's
+operand-input registers are clocked no later than the mean, so that they
+need no hold buffers at all.
 
 Each clock crossing is one of the listed schemes (two-flop synchronizer, Gray
 pointer FIFO or qualified data) and is bounded by a maximum delay equal to the
@@ -703,6 +712,21 @@ VDD and VSS bumps therefore stand each on a pitch of 40 um or less, interleaved,
 bump map is a committed part of the floorplan, and sign-off is fed only at
 those points. ``VDDA`` is a separate net at core voltage from two dedicated
 bumps over the PLL.
+
+Neither level's analysis sees the drop along the tile's M6 pin bars. The
+tile's own run feeds its grid at those bars and takes them as ideal, and the
+top's stand-in (``make top-ir``) takes them as ideal too when it reads the
+drop at the tile pins. We bound it from the two grids. Each rail has a
+0.288 um M6 bar every 5.4 um up the tile, and the top's M7 straps cross each
+bar every 10.8 um with one via array. The tile's M5 straps, which carry the
+current down to the cells, cross the bar every 5.4 um, so no strap lies more
+than 5.4 um along the bar from an array. M6 has 0.38 ohm a square in the
+kit's RC figures (11.86 ohm/um at its 0.032 um minimum width), so 5.4 um of
+bar is 7.1 ohm. With the tile's 181.7 mA (114.5 mW at 0.63 V) spread over
+the 378 arrays of a rail, 0.48 mA an array, and all of it carried the whole
+5.4 um, the drop is at most 3.4 mV, or 0.54% of 630 mV. Half of it flows to
+each side in fact, and it leaves the bar at every strap on the way, so the
+drop is a quarter of the bound or less.
 
 Test
 ----

@@ -25,42 +25,48 @@ name = "shift"
 sdc = ["constraints/smem_tile/shift.sdc"]
 
 # Port budgets from the top's arrivals at the tile pins over the eight
-# placements (doc/plan.rst, Budgets)
+# placements (doc/plan.rst, Timing budgets)
 [[timing.port]]
 name = ["op_*"]
 modes = ["func"]
 input_ns = [0.0, 0.67]
-output_ns = [0.0, 0.69]
+output_ns = [0.0, 0.72]
 
 [[timing.port]]
 name = ["desc_row_len*", "desc_row_count*", "desc_offset*"]
 modes = ["func"]
 input_ns = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+output_ns = [-0.015, 0.50]
 
 [[timing.port]]
 name = ["stat_*"]
 modes = ["func"]
 input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.56]
+output_ns = [-0.015, 0.56]
+
+[[timing.port]]
+name = ["rdreq_addr*"]
+modes = ["func"]
+input_ns = [0.0, 0.61]
+output_ns = [-0.015, 0.61]
 
 [[timing.port]]
 name = ["rdreq_tag*"]
 modes = ["func"]
 input_ns = [0.0, 0.57]
-output_ns = [0.0, 0.57]
+output_ns = [-0.015, 0.57]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.60]
-output_ns = [0.0, 0.60]
+output_ns = [-0.015, 0.60]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
+output_ns = [-0.015, 6.0]
 
 [[timing.port]]
 name = ["*"]

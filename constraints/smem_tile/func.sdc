@@ -38,11 +38,11 @@ set outside [at_mean_arrival clk_core]
 # The top gives the MAC array 590 ps at its pins. Between its port and the
 # tile pin it adds a port buffer and wire on the data, and a buffer on the
 # forwarded clock, and the tile's clk_mac and its registers drift apart
-# under derating. The top measured 650 to 670 ps at the tile pins over
-# its eight placements, so the tile takes 670 ps on its inputs and 690 ps
-# on its outputs.
+# under derating. The top measured up to 670 ps on the inputs and 690 ps
+# on the outputs at the tile pins over its eight placements, so the tile
+# takes 670 ps on its inputs and 720 ps on its outputs.
 set operand_budget 670
-set operand_output_budget 690
+set operand_output_budget 720
 set operand_inputs [get_ports {op_rd*_req_* op_sem_release_*}]
 set operand_outputs [get_ports {op_rd*_rsp_* op_sem_full* op_ready}]
 set_input_delay {*}$outside -max $operand_budget $operand_inputs
@@ -63,13 +63,17 @@ set_output_delay {*}$outside -min 38 [get_ports clk_mac]
 # The spine's return stage and request arbiter sit in the middle of the row,
 # so the far tiles' north pins see up to 600 ps outside the tile. The
 # descriptor's row and offset fields feed the address generator's longest
-# paths and keep 500 ps, the status outputs 560 ps and the request tag
-# 570 ps.
+# paths and keep 500 ps, the status outputs 560 ps, the request address
+# 610 ps and the request tag 570 ps. At the tiles next to the middle the
+# spine's registers fire before the tile's, so the outputs must hold 15 ps
+# past the mean arrival. The inputs' hold is left to the top, which pads
+# its side at those tiles.
 set spine_budget 600
 set spine_inputs [get_ports {desc_valid desc_mcast desc_src* desc_stride* desc_buffer* desc_sem* desc_post \
   rdreq_ready mcreq_ready fill_* scan_in*}]
 set field_inputs [get_ports {desc_row_len* desc_row_count* desc_offset*}]
-set spine_outputs [get_ports {desc_ready_* desc_taken_* rdreq_valid rdreq_addr* mcreq_valid mcreq_addr* scan_out*}]
+set spine_outputs [get_ports {desc_ready_* desc_taken_* rdreq_valid mcreq_valid mcreq_addr* scan_out*}]
+set address_outputs [get_ports {rdreq_addr*}]
 set status_outputs [get_ports {stat_*}]
 set tag_outputs [get_ports {rdreq_tag*}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
@@ -77,8 +81,9 @@ set_input_delay {*}$outside -max 500 $field_inputs
 set_input_delay {*}$outside -min 0 [concat $spine_inputs $field_inputs]
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -max 560 $status_outputs
+set_output_delay {*}$outside -max 610 $address_outputs
 set_output_delay {*}$outside -max 570 $tag_outputs
-set_output_delay {*}$outside -min 0 [concat $spine_outputs $status_outputs $tag_outputs]
+set_output_delay {*}$outside -min -15 [concat $spine_outputs $status_outputs $address_outputs $tag_outputs]
 
 # core reset
 # rst_core_n is asynchronous and only reaches the tile's reset synchronizer,

@@ -44,4 +44,5 @@ set outputs [get_ports {op_rd*_rsp_* op_sem_full* op_ready desc_ready_* desc_tak
 set_input_delay {*}$outside -max $shift_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $shift_budget $outputs
-set_output_delay {*}$outside -min 0 $outputs
+# As in functional mode, the outputs must hold 15 ps past the mean arrival.
+set_output_delay {*}$outside -min -15 $outputs

@@ -55,7 +55,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_ports $eco_hold_margin [get_ports $operand_inputs] $operand_hold_margin
+repair_hold_ports $eco_hold_margin [get_ports $port_pins] $port_hold_margin
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -87,22 +87,21 @@ set port_register_limit 30
 # A clock gate or leaf buffer whose port registers arrive later than this
 # moves up the tree, which leaves room for the routed tree to differ.
 set branch_lift_limit 25
-# Registers behind the operand inputs move up from any lateness. Clocked
+# Registers behind the operand inputs move up once 10 ps late. Clocked
 # late, they need hold buffers at the fast corner that cost twice their
 # delay at the slow one, out of the 40 ps that the top leaves between its
-# operand port and the tile pin.
-set operand_lift_limit 0
+# operand port and the tile pin. A move takes 25 to 35 ps off, which from
+# less lateness would put them more than 30 ps early.
+set operand_lift_limit 10
 set operand_inputs {op_rd*_req_* op_sem_release_*}
 set operand_outputs {op_rd*_rsp_* op_sem_full* op_ready}
 set static_inputs {scan_en scan_mode rst_core_n}
 
-# The operand inputs keep a hold margin of 2 ps rather than 10. Unpadded,
-# they sit a few ps above zero at the fast corner, and the smallest hold
-# buffer adds 12 to 25 ps there and twice that at the slow corner, out of
-# the 40 ps that the top leaves between its operand port and the tile pin.
-# At the top the MAC array's launch and the tile pin come later by the
-# port buffers, which adds hold margin on these paths.
-set operand_hold_margin 2
+# Paths from and to the operand and north ports keep a hold margin of 2 ps
+# rather than 10, on top of the budgets' own minimum. Each ps of hold buffer
+# at the fast corner costs two at the slow one on these paths.
+set port_pins {op_* desc_* rdreq_* mcreq_* fill_* stat_*}
+set port_hold_margin 2
 
 # routing and ECO
 # The ECO on extracted wires keeps a smaller hold margin than the repair
