@@ -563,8 +563,12 @@ the spine's registers fire before the tile's. The north budgets are
 therefore 600 ps, except where the tile's own paths are longer (the
 descriptor's row and offset fields, the status outputs and the request
 address and tag), and the top pads its side of the north inputs with a
-50 ps hold margin against the tile's view, which reads some 45 ps more
-lenient than the budget there. In shift mode the top's scan inputs and
+40 ps hold margin against the tile's view, which reads some 35 ps more
+lenient than the budget there. A larger margin pads the far tiles as well,
+whose fill bus then misses its setup budget. The fill bus spans the widest
+window, from before the mean arrival at the tiles next to the middle to
+over 600 ps at the far ones, because one side stage of the return network
+drives four tiles, and one budget does not cover it at every placement. In shift mode the top's scan inputs and
 outputs pass delay chains on their way to the tiles, so the tile takes 6 ns
 of the 10 ns shift period outside.
 

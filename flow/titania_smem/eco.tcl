@@ -90,6 +90,31 @@ set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_ports $hold_margin [get_ports $operand_ports] $hold_margin
 
+# tile north inputs
+# The tile's view holds each input pin to the tile's own registers, which
+# have hold margin of their own, so repair against it leaves the spine's
+# data arriving before the tile's budget at the tiles next to the middle.
+# The tile pins get a larger margin in a pass of their own.
+proc objects_except {objects excluded} {
+  set skip [dict create]
+  foreach object $excluded {
+    dict set skip $object 1
+  }
+  lmap object $objects {
+    if {[dict exists $skip $object]} continue
+    set object
+  }
+}
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master"] -filter "direction == input"]
+set tile_north_pins [lmap pin $tile_pins {
+  if {[string match */op_* [get_full_name $pin]]} continue
+  set pin
+}]
+set others [objects_except [concat [all_registers -data_pins] [all_outputs] $tile_pins] $tile_north_pins]
+set_false_path -hold -to $others
+repair_timing -hold -hold_margin $tile_input_hold_margin
+unset_path_exceptions -hold -to $others
+
 # scan inputs
 # Shift mode is never repaired by the flow, whose constraints hold scan_in
 # constant. With only a port buffer between a scan port and a tile's scan

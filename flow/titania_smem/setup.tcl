@@ -110,6 +110,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set test_clock_mux u_clock_reset.u_core_clock_mux.u_mux
 set test_clock_pin B1
 set hold_margin 10
+# Hold margin at the tiles' north input pins, against the tile's view. The
+# tile's budget wants the spine's data no earlier than its mean register
+# arrival, and its view reads some 35 ps more lenient than that at the
+# placements next to the middle, where the spine's registers fire first.
+# A larger margin pads the far tiles too, which have no hold to spare.
+set tile_input_hold_margin 40
 # The operand ports' buffers keep their size in hold repair, and their
 # paths get plain buffers. Sized up to delay cells, an input's buffer took
 # 76 ps at the slow corner and an output's 82 ps, out of the 40 ps that lie
