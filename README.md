@@ -129,7 +129,7 @@ under `build/` is made from committed files.
 | `make top-flat-timing`, `make top-skew`, `make top-pll-region` | the project's own flat checks across both levels |
 | `make scan-shift`, `make xcheck-netlist` | a shift through every scan chain of the routed netlists, and their run from X through reset; the `-negative` targets show each failing on a bad input |
 | `make top-ir` | the top's static IR drop with each tile's load at its pins, after both sign-off runs; `top-ir-negative` shows it failing |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists) under `build/views/` |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists, bump map, sign-off reports where they exist) under `build/views/`, listed in its `MANIFEST` |
 | `make signoff` | every level to GDS with its views, the project's own checks, and the whole sign-off of each level |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
