@@ -1,0 +1,250 @@
+Closure at the outline goals
+============================
+
+The limits gained an outline goal at each level: at most 22,400 um² for the
+tile and 345,600 um² for the top. This record follows both levels from the
+re-floorplanned tile to the whole sign-off runs.
+
+Tile outline
+------------
+
+The tile's core had been sized from its synthesized area plus 12%, which
+came out at 47.3% utilization on a die of 151.7 x 148.5 um (22,525 um²).
+The floorplan now sizes the core from the 5,036 um² of final cells that the
+tile's last sign-off measured, rounds the strips down to whole rows and
+steps the SRAMs onto the M4 tracks by the nearer of the two steps, so the
+die is 151.69 x 147.42 um (22,361.6 um²). The bank channels keep their
+16.25 um, the south strip is 7.56 um and the north one 8.10 um. The
+floorplan stops if the die exceeds the limit.
+
+The top follows: 1,294.11 x 265.68 um (343,819 um²), channels of 11.178 um,
+and the bump map redrawn for the new die (``flow/titania_smem/bumps.csv``).
+
+Top paths by class
+------------------
+
+``make top-path-classes`` reports the worst path of each class at each
+stage: each clock domain's own paths, AXI, AHB, crossings, the tiles' north
+pins, the operand pins and resets. Setup is at SS and hold at FF, with the
+tile by its Liberty view. Before the fixes (the top rebuilt on the new tile,
+commit a90318d), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - place
+     - tree
+     - route
+     - ECO setup
+     - ECO hold
+   * - operand
+     - -94.6
+     - +0.1
+     - +10.8
+     - +11.6
+     - +25.2
+   * - tile north pins
+     - -61.0
+     - -44.2
+     - +84.3
+     - +84.2
+     - +19.6
+   * - clk_core
+     - +40.6
+     - -113.8
+     - +79.5
+     - +79.5
+     - +11.9
+   * - clk_noc
+     - +247.7
+     -
+     -
+     - +193.7
+     - +13.0
+   * - AXI
+     - +162.7
+     - +134.7
+     - +131.0
+     - +110.2
+     - +17.4
+   * - AHB
+     - +465.1
+     - +583.3
+     -
+     - +510.0
+     - +19.7
+   * - crossings
+     - +298.9
+     -
+     -
+     - +305.3
+     -
+   * - reset
+     - +254.3
+     -
+     -
+     - +266.7
+     -
+
+Only the operand class was thin. Its worst path ran from the MAC array's
+input port through the strip buffer to the tile pin:
+
+.. code-block:: text
+
+   590.0 2413.5 v input external delay
+    76.9 2492.5 v hold26656/Y (HB3xp67_ASAP7_75t_R)
+    34.8 2527.3 v input428/Y (BUFx2_ASAP7_75t_R)
+         2527.4   data arrival time
+
+Both levels spent the operand paths' margin in hold repair. The tile
+padded each operand input with two or three hold buffers, or sized its port
+buffer up to a delay cell (HB1xp67, 86 ps at SS for 30 ps at FF), and the
+top sized its strip buffers up to HB3xp67 cells (76 ps) or put one in front.
+On these paths a delay cell costs two to three times at the slow corner
+what it buys at the fast one, and the global route's estimates asked the
+top for 2,000 hold buffers that the routed top did not need. The fixes, at
+both levels: the operand ports' buffers keep their size in hold repair and
+their paths get plain buffers in a pass of their own; the tile keeps 2 ps
+of hold margin on its port paths and moves the clock branch of any
+operand-input register that is 10 ps late one level up its tree; the top
+leaves the operand ports' hold to the ECO on extracted wires. The ECO's
+lock-synchronizer buffers now go in per net, since hold repair may split
+their net (ODB-1200).
+
+After the fixes and the re-budgeting below (commit 27715d3), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - place
+     - tree
+     - route
+     - ECO setup
+     - ECO hold
+   * - operand
+     - -88.1
+     - +28.4
+     - +33.0
+     - +33.0
+     - +13.1
+   * - tile north pins
+     - -27.8
+     - -49.8
+     - +37.9
+     - +39.2
+     - +39.7
+   * - clk_core
+     - +49.6
+     - -19.6
+     - +18.7
+     - +18.9
+     - +11.9
+   * - clk_noc
+     - +164.2
+     - +321.7
+     - +320.5
+     - +320.5
+     - +14.8
+   * - AXI
+     - +160.2
+     - +116.5
+     - +126.3
+     - +89.2
+     - +18.5
+   * - AHB
+     - +539.8
+     - +512.3
+     - +486.7
+     - +486.9
+     - +20.8
+   * - crossings
+     - +331.4
+     - +331.9
+     - +293.7
+     - +302.7
+     -
+   * - reset
+     - +240.0
+     - +395.8
+     - +403.3
+     - +403.3
+     -
+
+The tile pins' hold rose to +39.7 ps because the ECO now pads the north
+inputs to a 40 ps margin (below). The worst core path after the ECO, at
++18.9 ps, runs inside the request arbiter
+(``u_requests.valid_center[4]`` to ``u_requests.hold[35]``). In shift mode
+every class has 4 ns or more, and hold is the same as in functional mode.
+
+Tile budgets at each placement
+------------------------------
+
+``make top-placement-budgets`` compares the top's arrival at each tile input
+and what it leaves after each tile output with the tile's one set of
+budgets, at each of the eight placements, counted from the tile's reference
+register as the tile's own constraints count them. Its first run (on the
+top of the same layout as the first table) found 29 pin groups outside the
+budgets at setup, worst fill_data at tile 7 by 149.7 ps (605 ps against
+454.5), and 15 at hold, worst fill_last at tile 3 by 25.3 ps. The operand
+inputs arrived at 700 to 730 ps against 630, over the HB3 strip buffers.
+
+The old budgets assumed a spine register next to every tile and 40 ps
+between the cluster pin and the tile pin. Neither holds: the return
+network's side stages and the request arbiter serve four tiles each from
+the middle of the row, and the forwarded clock passes a buffer at the top
+too. The tile's budgets now follow the measured arrivals (doc/plan.rst,
+"Timing budgets"): operand inputs 670 ps and outputs 720 ps, north ports
+600 ps, the descriptor's row and offset fields 500 ps, status outputs
+560 ps, request address 610 ps and tag 570 ps, north outputs holding 15 ps
+past the mean arrival, and 6 ns in shift mode. Inside the tile every port
+keeps at least 3 ps at SS. The top's ECO pads its side of the tiles' north
+inputs to a 40 ps hold margin against the tile's view, which counts the
+tile's own hold margin and so reads some 35 ps more lenient than the budget
+at the tiles next to the middle.
+
+On the layout of commit 27715d3 the check still misses:
+
+.. code-block:: text
+
+   fill_data[*]           inp    0      610.8      600.0      -10.8  FAIL
+   fill_tag[*]            inp    0      614.5      600.0      -14.5  FAIL
+   FAIL  placement budgets func slow: 2 groups outside their budgets, 0 pins not timed, worst -14.5 ps (fill_tag[*], u_tile0)
+   fill_data[*]           inp    3       -6.3        0.0       -6.3  FAIL
+   op_rd0_rsp_data[*]     out    3      -14.6        0.0      -14.6  FAIL
+   FAIL  placement budgets func fast: 9 groups outside their budgets, 0 pins not timed, worst -14.6 ps (op_rd0_rsp_data[*], u_tile3)
+
+The fill bus spans the widest window of any pin group: before the mean
+arrival at the tiles next to the middle and over 600 ps at the far ones,
+because one side stage drives four tiles. Attempts and what they gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - setup (worst)
+     - hold (worst)
+   * - north inputs allowed 25 ps early, outputs 15 ps late (tile)
+     - met, worst +19.0
+     - fill_data tile 3 -9.1; tile utilization 49.5%, over its band
+   * - top pads north inputs to 50 ps, operand outputs to 20 ps
+     - operand outputs tile 4 -8.5
+     - operand outputs tile 3 -14.7
+   * - top pads north inputs to 50 ps
+     - fill_data tile 0 -33.9
+     - operand outputs tile 3 -14.6
+   * - top pads north inputs to 40 ps (kept)
+     - fill_tag tile 0 -14.5
+     - operand outputs tile 3 -14.6, fill_data tile 3 -6.3
+   * - fill bus 625 ps and 10 ps early, operand outputs 15 ps late (tile)
+     - not run: the tile's fill_data came to -0.3 inside and its utilization to 49.1%
+     -
+
+The cause is the fill bus's single register stage for four tiles. A stage
+next to each tile, as the first plan had it, would narrow the window to
+one placement's wire; that is an RTL change after freeze and is not made.
+The operand outputs' hold figure is pessimistic by construction: the tile's
+view cannot remove the pessimism of the tile's clock trunk that clk_mac
+shares with the output registers, and a flat run read these pins 5 to
+12 ps better than the check. The misses stand in ``signoff/pending``.
