@@ -56,6 +56,28 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin $setup_margin
 repair_hold_ports $eco_hold_margin [get_ports $port_pins] $port_hold_margin
+
+# reset synchronizer clears
+# In shift mode rst_core_n is timed from the mean clock arrival, and its
+# release at the synchronizer's clears missed removal by 6.6 ps at the fast
+# corner. The flow repairs the functional mode only, where the reset has no
+# hold check, so fixed buffers go in front of the clears alone.
+set clear_pins [get_pins u_reset_sync.stage_n*/RESETN]
+if {[llength $clear_pins] != 2} {
+  fail_stage "[llength $clear_pins] clear pins of the reset synchronizer, expected 2"
+}
+set clear_nets {}
+foreach pin $clear_pins {
+  dict lappend clear_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set group 0
+dict for {net pins} $clear_nets {
+  for {set step 0} {$step < $reset_delay_count} {incr step} {
+    insert_buffer -buffer_cell $reset_delay_buffer -load_pins $pins \
+      -buffer_name reset_clear_delay${group}_$step -net_name reset_clear_delay${group}_$step
+  }
+  incr group
+}
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

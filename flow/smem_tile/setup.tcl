@@ -107,6 +107,8 @@ set port_hold_margin 2
 # The ECO on extracted wires keeps a smaller hold margin than the repair
 # on estimates.
 set eco_hold_margin 5
+set reset_delay_buffer BUFx2_ASAP7_75t_R
+set reset_delay_count 3
 set bottom_routing_layer M2
 set top_routing_layer M6
 
