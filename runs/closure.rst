@@ -112,7 +112,8 @@ leaves the operand ports' hold to the ECO on extracted wires. The ECO's
 lock-synchronizer buffers now go in per net, since hold repair may split
 their net (ODB-1200).
 
-After the fixes and the re-budgeting below (commit 27715d3), in ps:
+After the fixes and the re-budgeting below (the layout of commit 35e8b4a),
+in ps:
 
 .. list-table::
    :header-rows: 1
@@ -124,59 +125,58 @@ After the fixes and the re-budgeting below (commit 27715d3), in ps:
      - ECO setup
      - ECO hold
    * - operand
-     - -88.1
-     - +28.4
+     - -87.8
+     - +28.6
      - +33.0
      - +33.0
-     - +13.1
+     - +14.0
    * - tile north pins
-     - -27.8
-     - -49.8
-     - +37.9
-     - +39.2
-     - +39.7
+     - +27.6
+     - -18.0
+     - +98.1
+     - +40.6
+     - +38.2
    * - clk_core
-     - +49.6
-     - -19.6
-     - +18.7
-     - +18.9
-     - +11.9
+     - +42.3
+     - -48.9
+     - +88.3
+     - +88.7
+     - +10.4
    * - clk_noc
-     - +164.2
-     - +321.7
-     - +320.5
-     - +320.5
-     - +14.8
+     - +150.3
+     - +228.7
+     - +230.4
+     - +231.8
+     - +14.9
    * - AXI
-     - +160.2
-     - +116.5
-     - +126.3
-     - +89.2
-     - +18.5
+     - +157.0
+     - +121.8
+     - +114.8
+     - +114.4
+     - +15.3
    * - AHB
-     - +539.8
-     - +512.3
-     - +486.7
-     - +486.9
-     - +20.8
+     - +510.8
+     - +573.1
+     - +566.3
+     - +566.2
+     - +19.2
    * - crossings
-     - +331.4
-     - +331.9
-     - +293.7
-     - +302.7
-     -
+     - +227.5
+     - +231.2
+     - +247.2
+     - +248.1
+     - -
    * - reset
-     - +240.0
-     - +395.8
-     - +403.3
-     - +403.3
-     -
+     - +304.9
+     - +312.6
+     - +321.4
+     - +318.9
+     - -
 
-The tile pins' hold rose to +39.7 ps because the ECO now pads the north
-inputs to a 40 ps margin (below). The worst core path after the ECO, at
-+18.9 ps, runs inside the request arbiter
-(``u_requests.valid_center[4]`` to ``u_requests.hold[35]``). In shift mode
-every class has 4 ns or more, and hold is the same as in functional mode.
+The tile pins' hold rose to +38.2 ps because the ECO now pads the north
+inputs to a 40 ps margin (below). The operand class, at +33.0 ps, is the
+worst setup after the ECO. In shift mode every class has 4 ns or more but
+the crossings (+248 ps), and hold is the same as in functional mode.
 
 Tile budgets at each placement
 ------------------------------
@@ -204,16 +204,15 @@ inputs to a 40 ps hold margin against the tile's view, which counts the
 tile's own hold margin and so reads some 35 ps more lenient than the budget
 at the tiles next to the middle.
 
-On the layout of commit 27715d3 the check still misses:
+On the layout of commit 35e8b4a the check still misses:
 
 .. code-block:: text
 
-   fill_data[*]           inp    0      610.8      600.0      -10.8  FAIL
-   fill_tag[*]            inp    0      614.5      600.0      -14.5  FAIL
-   FAIL  placement budgets func slow: 2 groups outside their budgets, 0 pins not timed, worst -14.5 ps (fill_tag[*], u_tile0)
-   fill_data[*]           inp    3       -6.3        0.0       -6.3  FAIL
-   op_rd0_rsp_data[*]     out    3      -14.6        0.0      -14.6  FAIL
-   FAIL  placement budgets func fast: 9 groups outside their budgets, 0 pins not timed, worst -14.6 ps (op_rd0_rsp_data[*], u_tile3)
+   fill_data[*]           inp    0      611.1      600.0      -11.1  FAIL
+   FAIL  placement budgets func slow: 1 groups outside their budgets, 0 pins not timed, worst -11.1 ps (fill_data[*], u_tile0)
+   fill_data[*]           inp    3      -10.4        0.0      -10.4  FAIL
+   op_rd0_rsp_retry       out    3      -14.7        0.0      -14.7  FAIL
+   FAIL  placement budgets func fast: 9 groups outside their budgets, 0 pins not timed, worst -14.7 ps (op_rd0_rsp_retry, u_tile3)
 
 The fill bus spans the widest window of any pin group: before the mean
 arrival at the tiles next to the middle and over 600 ps at the far ones,
