@@ -702,6 +702,12 @@ Power and IR drop
    * - cluster, eight tiles and the PLL (estimate)
      - about 0.6 W plus the spine's logic
 
+The sign-off command counts each SRAM at the power its Liberty view states
+(2.89 mW, nearly all of it internal power at full access) plus the 4 mW that
+the limits add for it, so the tile's measured 114.6 mW holds 110.2 mW of
+SRAM where the specification's 4 mW each would give 64 mW. Power and IR drop
+err high by some 46 mW a tile for that reason.
+
 Static IR drop is shared out between the levels because their drops add. A
 tile may drop 1% and the top 2%, 3% in all. The top's 2% also holds for
 ``VDDA``. The measured power from the workload's activity and the drops are in
@@ -720,17 +726,18 @@ bumps over the PLL.
 Neither level's analysis sees the drop along the tile's M6 pin bars. The
 tile's own run feeds its grid at those bars and takes them as ideal, and the
 top's stand-in (``make top-ir``) takes them as ideal too when it reads the
-drop at the tile pins. We bound it from the two grids. Each rail has a
-0.288 um M6 bar every 5.4 um up the tile, and the top's M7 straps cross each
-bar every 10.8 um with one via array. The tile's M5 straps, which carry the
-current down to the cells, cross the bar every 5.4 um, so no strap lies more
-than 5.4 um along the bar from an array. M6 has 0.38 ohm a square in the
-kit's RC figures (11.86 ohm/um at its 0.032 um minimum width), so 5.4 um of
-bar is 7.1 ohm. With the tile's 181.7 mA (114.5 mW at 0.63 V) spread over
-the 378 arrays of a rail, 0.48 mA an array, and all of it carried the whole
-5.4 um, the drop is at most 3.4 mV, or 0.54% of 630 mV. Half of it flows to
-each side in fact, and it leaves the bar at every strap on the way, so the
-drop is a quarter of the bound or less.
+drop at the tile pins. We bound it from the two grids. Each rail has 27
+bars of 0.288 um on M6, one every 5.4 um up the tile, and the top's M7
+straps cross each bar every 10.8 um with one via array, 351 to 378 arrays a
+rail and tile. The tile's M5 straps, which carry the current down to the
+cells, cross the bar every 5.4 um, so no strap lies more than 5.4 um along
+the bar from an array. M6 has 0.38 ohm a square in the kit's RC figures
+(11.86 ohm/um at its 0.032 um minimum width), so 5.4 um of bar is 7.1 ohm.
+With the tile's 181.9 mA (114.6 mW at 0.63 V) over the 351 arrays of the
+least-fed rail, 0.52 mA an array, all of it carried the whole 5.4 um, the
+drop is at most 3.7 mV, or 0.59% of 630 mV. Half of it flows to each side
+in fact, and it leaves the bar at every strap on the way, so the drop is a
+quarter of the bound or less.
 
 Test
 ----
