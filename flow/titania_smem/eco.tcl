@@ -178,6 +178,13 @@ dict for {net pins} $clear_nets {
   incr group
 }
 
+# The hold buffers at the tile pins and the scan delay chains can leave
+# long wires behind small buffers, so slew and load are repaired once more,
+# with a margin, since the routed wires come out slower than the estimate.
+unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
 detailed_placement
 check_placement -verbose
 

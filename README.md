@@ -127,6 +127,10 @@ under `build/` is made from committed files.
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and Liberty views |
 | `make top-route`, `make top-final` | the top to a routed layout on the tile's views, and to its ECO'd final database and GDS |
 | `make top-flat-timing`, `make top-skew`, `make top-pll-region` | the project's own flat checks across both levels |
+| `make tile-check-final`, `make top-check-final` | the floorplan checks of each final layout: outline against its goal, utilization, SLVT share, pin sides, keep-outs, macro orientation, chains, routing layers and cell counts |
+| `make top-placement-budgets` | the tile's one set of port budgets at each of its eight placements in the top |
+| `make top-path-classes` | the top's worst path of each class (clock domain and interface) at every layout stage |
+| `make own-checks` | all the project's own checks of the final layouts, with their `-negative` targets |
 | `make scan-shift`, `make xcheck-netlist` | a shift through every scan chain of the routed netlists, and their run from X through reset; the `-negative` targets show each failing on a bad input |
 | `make top-ir` | the top's static IR drop with each tile's load at its pins, after both sign-off runs; `top-ir-negative` shows it failing |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC and port budgets by mode, scan chain lists, bump map, sign-off reports where they exist) under `build/views/`, listed in its `MANIFEST` |
