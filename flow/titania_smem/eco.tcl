@@ -155,6 +155,20 @@ for {set bit 0} {$bit < 20} {incr bit} {
   }
   puts "scan input delayed: [$inst getName]/$pin_name"
 }
+# lock synchronizer clock
+# The lock synchronizer hangs on the clock mux's output beside the core
+# clock gate, some 70 um from the mux round the PLL's halo, and that wire
+# left its clock pins at 89 ps of slew at TT against 60. A clock buffer
+# next to the synchronizer drives them.
+set sync_clock_pins [get_pins -hierarchical *u_lock_sync.stage_n*/CLK]
+if {[llength $sync_clock_pins] != 2} {
+  fail_stage "[llength $sync_clock_pins] clock pins of the lock synchronizer, expected 2"
+}
+set sync_box [[$block findInst [get_full_name [get_cells -of_objects [lindex $sync_clock_pins 0]]]] getBBox]
+insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $sync_clock_pins \
+  -location [list [expr {double([$sync_box xMin]) / $dbu}] [expr {double([$sync_box yMax]) / $dbu}]] \
+  -buffer_name lock_sync_clock_buffer -net_name lock_sync_clock
+
 # lock synchronizer clears
 # In shift mode the lock register and the lock synchronizer share clk_ref.
 # The synchronizer hangs on the cluster root, 62 ps after the lock register,
