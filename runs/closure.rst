@@ -112,7 +112,7 @@ leaves the operand ports' hold to the ECO on extracted wires. The ECO's
 lock-synchronizer buffers now go in per net, since hold repair may split
 their net (ODB-1200).
 
-After the fixes and the re-budgeting below (the layout of commit 35e8b4a),
+After the fixes and the re-budgeting below (the layout of commit af5d8b5),
 in ps:
 
 .. list-table::
@@ -134,13 +134,13 @@ in ps:
      - +27.6
      - -18.0
      - +98.1
-     - +40.6
-     - +38.2
+     - +40.8
+     - +38.8
    * - clk_core
      - +42.3
      - -48.9
      - +88.3
-     - +88.7
+     - +80.3
      - +10.4
    * - clk_noc
      - +150.3
@@ -152,8 +152,8 @@ in ps:
      - +157.0
      - +121.8
      - +114.8
-     - +114.4
-     - +15.3
+     - +113.9
+     - +15.2
    * - AHB
      - +510.8
      - +573.1
@@ -164,16 +164,16 @@ in ps:
      - +227.5
      - +231.2
      - +247.2
-     - +248.1
+     - +248.0
      - -
    * - reset
      - +304.9
      - +312.6
      - +321.4
-     - +318.9
+     - +320.4
      - -
 
-The tile pins' hold rose to +38.2 ps because the ECO now pads the north
+The tile pins' hold rose to +38.8 ps because the ECO now pads the north
 inputs to a 40 ps margin (below). The operand class, at +33.0 ps, is the
 worst setup after the ECO. In shift mode every class has 4 ns or more but
 the crossings (+248 ps), and hold is the same as in functional mode.
@@ -204,15 +204,16 @@ inputs to a 40 ps hold margin against the tile's view, which counts the
 tile's own hold margin and so reads some 35 ps more lenient than the budget
 at the tiles next to the middle.
 
-On the layout of commit 35e8b4a the check still misses:
+On the layout of commit af5d8b5 the check still misses:
 
 .. code-block:: text
 
-   fill_data[*]           inp    0      611.1      600.0      -11.1  FAIL
-   FAIL  placement budgets func slow: 1 groups outside their budgets, 0 pins not timed, worst -11.1 ps (fill_data[*], u_tile0)
-   fill_data[*]           inp    3      -10.4        0.0      -10.4  FAIL
+   FAIL  placement budgets func slow: 1 groups outside their budgets, 0 pins not timed, worst -10.9 ps (fill_data[*], u_tile0)
+   fill_data[*]           inp    3       -9.8        0.0       -9.8  FAIL
    op_rd0_rsp_retry       out    3      -14.7        0.0      -14.7  FAIL
+   op_rd1_rsp_valid       out    3       -3.8        0.0       -3.8  FAIL
    FAIL  placement budgets func fast: 9 groups outside their budgets, 0 pins not timed, worst -14.7 ps (op_rd0_rsp_retry, u_tile3)
+   FAIL  placement budgets shift fast: 1 groups outside their budgets, 0 pins not timed, worst -9.8 ps (fill_data[*], u_tile3)
 
 The fill bus spans the widest window of any pin group: before the mean
 arrival at the tiles next to the middle and over 600 ps at the far ones,
@@ -247,3 +248,45 @@ The operand outputs' hold figure is pessimistic by construction: the tile's
 view cannot remove the pessimism of the tile's clock trunk that clk_mac
 shares with the output registers, and a flat run read these pins 5 to
 12 ps better than the check. The misses stand in ``signoff/pending``.
+
+Whole sign-off runs
+-------------------
+
+* Tile, ``signoff run signoff/smem_tile.toml -j 8 --record`` at commit
+  51bdb6b: SIGNOFF FAIL on slack alone. In shift mode ``rst_core_n`` is
+  timed from the mean clock arrival, and its release at the reset
+  synchronizer's clears missed removal:
+
+  .. code-block:: text
+
+     fail removal/shift/FF: -0.006581 ns (at least 0), rst_core_n to u_reset_sync.stage_n[0]$_DFF_PN0_/RESETN
+
+  The flow repairs the functional mode, where the reset has no hold check,
+  so the ECO now puts three buffers in front of the clears alone (commit
+  35e8b4a).
+* Tile, the same at commit 35e8b4a, 17 minutes: SIGNOFF PASS, 28 checks
+  with the outline goal. Setup +6.4 ps (SS), hold +10.4 ps (FF), port
+  skew 20.5 ps, clock skew 33.8 ps, IR drop 0.468% (VDD) and 0.436% (VSS),
+  power 114.6 mW (110.2 mW of it in the SRAMs), DRC 0 beyond stock rules on
+  48 of 240 windows, mutants 100% and 100%, coverage 100% and 100%, 21,907
+  logic cells, 27,862 placed.
+* Top, ``signoff run signoff/titania_smem.toml -j 12 --record`` at commit
+  35e8b4a, stopped after electrical failed:
+
+  .. code-block:: text
+
+     fail slew/func/SS: 4 pins over; worst scan_in_6_delay033918/A 0.3606 ns (at most 0.32), u_tile3/fill_tag[1] 0.3439 ns (at most 0.3166)
+
+  The tile pins' hold buffers and the scan delay chains left long wires
+  behind small buffers; the ECO repairs slew once more after them, with a
+  10% margin (commit 799327e).
+* Top, the same at commit 799327e, stopped after 29 minutes with clocks
+  failed (ir open on its tool items, everything else up to routing passed):
+
+  .. code-block:: text
+
+     fail slew/func/TT: 88.515 ps (at most 60), u_clock_reset.u_lock_sync.stage_n[1]$_DFF_PN0_/CLK; 2 of 7030 pins over
+
+  The lock synchronizer hangs on the clock mux's output, 70 um round the
+  PLL's halo. The ECO now drives its clock pins from a buffer beside it:
+  19 ps at SS (commit af5d8b5).

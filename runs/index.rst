@@ -209,7 +209,57 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 0
      - 4,975
-
+   * - :doc:`closure`
+     - tile
+     - ECO at the outline goal, before the budgets
+     - 7685c35
+     - +6.6
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,032
+   * - :doc:`closure`
+     - top
+     - ECO on that tile (operand class +11.6)
+     - a90318d
+     - +11.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,797
+   * - :doc:`closure`
+     - tile
+     - sign-off (FAIL: shift removal at the reset synchronizer, -6.6)
+     - 51bdb6b
+     - +6.4
+     - 0
+     - -6.6
+     - 0
+     - 0
+     - 5,075
+   * - :doc:`closure`
+     - tile
+     - sign-off, PASS with the outline goal
+     - 35e8b4a
+     - +6.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,075
+   * - :doc:`closure`
+     - top
+     - sign-off stopped (FAIL: electrical, 4 slew pins)
+     - 35e8b4a
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,971
+TOPROW
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off
 run of each level, written by ``signoff run --record``.
