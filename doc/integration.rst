@@ -9,9 +9,10 @@ specified in :doc:`interface`, and the design in :doc:`plan`.
 
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
 last whole sign-off run ended OPEN, with the static IR drop at the tiles left
-as a limit of the sign-off command's analysis (run F of the run record *Top:
-the whole sign-off to its verdict*, commit 7ee117d). The Power section below
-gives the figures that stand in for it.
+as a limit of the sign-off command's analysis (commit af5d8b5, run record
+*Closure at the outline goals*). The Power section below gives the figures
+that stand in for it. The tile's one set of budgets also misses at some
+placements, as the Views section says.
 
 Views
 -----
@@ -340,20 +341,21 @@ outside it.
      - 2%
      - 2%
 
-On the workload at SS each tile draws 114.5 mW by its own sign-off run (commit
-13a83ab, recorded in *Tile: SIGNOFF PASS*), about 5 W/mm² over its outline,
-and the cluster 928.1 mW by the top's (run E of *Top: the whole sign-off to
-its verdict*). Both are estimates, because the SRAMs count by their
-typical-only view and the 4 mW at full access that the limits give them, and
-the PLL by its stated 3 mW.
+On the workload at SS each tile draws 114.6 mW by its own sign-off run (commit
+35e8b4a, recorded in *Closure at the outline goals*), about 5 W/mm² over its
+outline, and the cluster 928.8 mW by the top's (commit af5d8b5). Both are
+estimates that err high: sign-off counts each SRAM at the power its
+typical-only view states (2.89 mW) plus the 4 mW at full access that the
+limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL at its stated
+3 mW.
 
-The tile's own run reads 0.55% inside the tile. The top's drop at the tiles
-is the item that sign-off leaves open. Its analysis draws each tile's whole
-load (181 mA) at one node at the tile's centre, so the current runs along the
-tile's thin M6 pin bars to that node, while in the tile the cells draw it all
-along the bars. It reads 5.29% on ``VDD`` and 4.66% on ``VSS`` there, and
-0.49% on ``VDDA`` (run E). Our ``make top-ir`` stands in for it, here with
-the reports of runs C and E:
+The tile's own run reads 0.47% on ``VDD`` and 0.44% on ``VSS`` inside the
+tile. The top's drop at the tiles is the item that sign-off leaves open. Its
+analysis draws each tile's whole load (182 mA) at one node at the tile's
+centre, so the current runs along the tile's thin M6 pin bars to that node,
+while in the tile the cells draw it all along the bars. It reads 5.29% on
+``VDD`` and 4.83% on ``VSS`` there, and 0.49% on ``VDDA``. Our ``make
+top-ir`` stands in for it, with the reports of both runs:
 
 .. list-table::
    :header-rows: 1
@@ -361,17 +363,23 @@ the reports of runs C and E:
    * - rail
      - top cells, every resistance as the kit gives it
      - tiles at their pins (M6 ideal)
+     - total at the tiles with the tile's own drop and the pin-bar bound
    * - ``VDD``
-     - 1.563%
+     - 1.575%
      - 0.314%
+     - 1.37%
    * - ``VSS``
-     - 1.810%
-     - 0.221%
+     - 1.884%
+     - 0.228%
+     - 1.25%
+
+The plan bounds the drop along the tile's M6 pin bars, between the top's via
+arrays and the tile's M5 straps, at 0.59%; neither analysis counts it.
 
 The chip must not take these as a sign-off of the drop. No flat analysis
-through the tiles' own grid has been run, and neither level counts the drop
-along the tiles' pin bars between the top's vias and the tile's grid, so the
-chip's own analysis should draw each tile's current through its grid.
+through the tiles' own grid has been run, and the drop along the tiles' pin
+bars rests on the plan's bound alone, so the chip's own analysis should draw
+each tile's current through its grid.
 
 Floorplan
 ---------

@@ -290,3 +290,66 @@ Whole sign-off runs
   The lock synchronizer hangs on the clock mux's output, 70 um round the
   PLL's halo. The ECO now drives its clock pins from a buffer beside it:
   19 ps at SS (commit af5d8b5).
+* Top, the same at commit af5d8b5, after the tile's run, 45 minutes:
+  SIGNOFF OPEN, 28 passed, open: ir.
+
+  .. code-block:: text
+
+     OPEN  ir           1 of 3 items passed, 1178 s
+             fail drop/VDD: 5.2911 % (at most 2), 33.3 mV at u_tile6 (1054.32, 79.197) [open: tool: ...]
+             fail drop/VSS: 4.8305 % (at most 2), 30.4 mV at u_tile0 (77.139, 78.813) [open: tool: ...]
+     PASS  clocks       19 of 19 items passed, 1478 s
+     SIGNOFF OPEN titania_smem (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+  Setup +13.0 ps (SS), hold +10.1 ps (FF), power 928.8 mW, VDDA 0.487%,
+  DRC 0 beyond stock rules on 702 of 3,510 windows (456,520 markers in 16
+  stock rules not judged), mutants 30 of 30 and 20 of 20, coverage 755 of
+  755 lines and 255 of 255 branches, 15,460 logic cells (190,716 over both
+  levels), outline goal 343,819 um².
+
+IR drop with the tiles' loads at their pins
+-------------------------------------------
+
+``make top-ir`` read both runs' power: 925.8 mW over 520,323 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tile's own run
+     - top at the tile pins
+     - bound along the pin bars (plan)
+     - total, against 3%
+     - top cells, against 2%
+   * - VDD
+     - 0.468%
+     - 0.314%
+     - 0.59%
+     - 1.37%
+     - 1.575%
+   * - VSS
+     - 0.436%
+     - 0.228%
+     - 0.59%
+     - 1.25%
+     - 1.884%
+
+``make top-ir-negative`` (ten times the tiles' power) failed as it must.
+Sign-off reads 5.29% and 4.83% at the tiles' centre nodes, where it draws
+each tile's whole current; those items stay open as tool items.
+
+Own checks on the final layouts
+-------------------------------
+
+On the layouts of commit af5d8b5 (``make own-checks``): floorplan checks of
+both levels pass (tile 48.4% utilization, 22,361.6 um²; top 343,819 um²,
+channels 11.178 um, PLL clearance 10.03 um, SLVT 4.9% and 18.2%); flat
+timing setup +19.0 ps (func, SS) and hold +10.4 ps (FF), shift +248.3 ps
+and +10.4 ps; cluster clock skew 99.3 ps (SS) and 82.8 ps (FF) against
+100 ps; PLL region clean, its inputs' hold +27.9 ps; scan shift through all
+20 chains and the netlist X check pass; every negative target fails as it
+must. The per-placement budget check fails as listed above. Placed cells:
+tile 27,862, top 32,320, cluster 255,216 against the specification's
+estimate of about 216,000 (18.2% over). The cluster clock skew sits 0.7 ps
+under its limit: the tile's tree spreads 54 ps at SS since its late
+operand-input branches moved up.

@@ -259,7 +259,27 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 
      - 4,971
-TOPROW
+   * - :doc:`closure`
+     - top
+     - sign-off stopped (FAIL: clocks, lock synchronizer slew)
+     - 799327e
+     - +13.0
+     - 0
+     - +10.1
+     - 
+     - 
+     - 4,972
+   * - :doc:`closure`
+     - top
+     - sign-off, OPEN (ir, a tool item), outline goal met
+     - af5d8b5
+     - +13.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,972
+
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off
 run of each level, written by ``signoff run --record``.

@@ -18,16 +18,16 @@ smem_tile,wire_length_um,323347
 titania_smem,bench_cycles,3333
 titania_smem,bench_operand_issue_pct,100
 titania_smem,bench_operand_latency_cycles,6
-titania_smem,cell_area_um2,4975.15
-titania_smem,core_area_um2,341850
-titania_smem,die_area_um2,345217
+titania_smem,cell_area_um2,4972.33
+titania_smem,core_area_um2,340455
+titania_smem,die_area_um2,343819
 titania_smem,excepted_endpoints,3772
 titania_smem,exceptions,37
-titania_smem,hold_slack_ns,0.010411
+titania_smem,hold_slack_ns,0.010098
 titania_smem,max_delays_ns,4.242
 titania_smem,period_ns,10
-titania_smem,power_mw,928.101
-titania_smem,setup_slack_ns,0.000541
-titania_smem,synth_cells,15498
+titania_smem,power_mw,928.811
+titania_smem,setup_slack_ns,0.012978
+titania_smem,synth_cells,15485
 titania_smem,timed_endpoints,38963
-titania_smem,wire_length_um,857627
+titania_smem,wire_length_um,860271

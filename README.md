@@ -23,47 +23,49 @@ then on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit, and CI runs the coverage check with the
 other function checks.
 
+Both levels meet the outline goals that joined the limits at freeze: the
+tile is 151.69 x 147.42 um (22,362 um² against 22,400) at 48.4% utilization
+of its core less the SRAMs, and the top 1,294.11 x 265.68 um (343,819 um²
+against 345,600).
+
 The tile partition `smem_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS (27 checks, commit 13a83ab;
-[runs/tile_signoff.rst](runs/tile_signoff.rst)). The top level
-`titania_smem` is **not signed off**: its whole run after the tile's gave
-SIGNOFF OPEN (commit 7ee117d, 45 minutes;
-[runs/top_signoff.rst](runs/top_signoff.rst)): 28 checks passed, DRC, LVS,
-placement, gatesim, mutants and levels among them, and the static IR drop
-at the tiles, 5.29% on VDD and 4.66% on VSS against 2%, is open as a tool
-item. The runs from commit 13a83ab on are the first to draw each tile at
-its own run's 114.5 mW (928 mW in all). What is open stands in
-[signoff/pending](signoff/pending).
+SIGNOFF PASS, 28 checks with the outline goal (commit 35e8b4a,
+[runs/closure.rst](runs/closure.rst)). The top level `titania_smem` is
+**not signed off**: its whole run after the tile's gave SIGNOFF OPEN (commit af5d8b5,
+45 minutes): 28 checks passed, the outline goal, DRC, LVS, placement,
+gatesim, mutants, coverage, clocks and levels among them, and the static IR
+drop at the tiles is open as a tool item.
 
-The IR drop item is a limit of the sign-off command's analysis: it draws
-each tile's whole load at one node at the tile's centre, so the tile's
-181 mA runs along its thin M6 pin bars to that node, while the tile's cells
-draw it all along the bars and the tile's own run takes the bars as ideal.
-Each tile meets the top grid through some 400 via arrays, and the drop
-lies almost wholly in M6. The project's `make top-ir` stands in for it:
-with every resistance as the kit gives it, it reads sign-off's figures at
-the tiles' nodes (5.283% and 4.660%) and 1.563% (VDD) and 1.810% (VSS) at
-the cells; with each tile's load at its pins (M6 ideal), 0.314% and 0.221%
-at the tiles. It fails, as it must, with the tiles at ten times their
-power. A flat analysis through the tiles' own grid has not
-been run.
+What stays open, as [signoff/pending](signoff/pending) lists it:
 
-The top has scan chains in every clock domain and its clock tree balanced
-against the tiles', and its layout passes the project's own checks across
-both levels.
+- The static IR drop at the tiles, a limit of the sign-off command's
+  analysis: it draws each tile's whole load at one node at the tile's
+  centre, so the tile's 182 mA runs along its thin M6 pin bars to that node,
+  while the tile's cells draw it all along the bars and the tile's own run
+  takes the bars as ideal. `make top-ir` stands in (figures below).
+- The tile's one set of port budgets at its eight placements (`make
+  top-placement-budgets`): the fill bus misses its setup budget at tile 0 by
+  10.9 ps and its hold budget at tile 3 by 9.8 ps, and the operand outputs
+  their hold budget at tiles 3 and 4 by up to 14.7 ps. The fill bus has one
+  register stage for four tiles, so its arrival spans from before the mean
+  clock arrival at the tiles next to the middle to over 600 ps at the far
+  ones; the operand outputs' figure keeps a pessimism of the tile's view
+  that a flat run does not have. Flat timing across both levels meets every
+  path (below).
 
 What the sign-off runs leave out, as their notes say: DRC is run on a fifth
 of each die's 10 um windows, drawn by the command (702 of 3,510 at the top,
 48 of 240 at the tile), and markers in rules that the kit's stock blocks
 break too are not judged; ASAP7 has no LVS deck, so LVS traces metal and
 vias to the cells' pins; power and IR drop rest on the SRAMs' and the PLL's
-stated power.
+stated power, and err high, because sign-off counts each SRAM at its
+Liberty power (2.89 mW) plus the 4 mW of the limits, 110.2 mW of the
+tile's 114.6 mW, where the specification's 4 mW each would give 64 mW.
 
 The top's final database (`make top-final`) is the ECO's with rows laid
 through the band of the tiles and their channels, which the floorplan leaves
 without rows. No cell moves; sign-off's placement legality check counts
-placement regions against an unbroken stack of rows and stopped with a
-range error without them.
+placement regions against an unbroken stack of rows.
 
 The pictures are the routed top with its eight tiles (`make top-picture`) and
 the routed tile (`make tile-final`, scaled down), committed under
@@ -74,34 +76,39 @@ the routed tile (`make tile-final`, scaled down), committed under
 ## Targets and results
 
 Figures are from the run named in the last column; "own" marks the
-project's scripts, "sign-off" the `signoff` command. Figures that involve the
-SRAMs rest on their typical-only views and are estimates. Sign-off's figures
-are from the whole runs at commits 13a83ab (tile) and 7ee117d (top), on the tile's layout of commit
-8f21c19 and the top's of commit b6f122c (with the final stage of commit
-9eb2df1); the own checks ran on those layouts (commit b6f122c).
+project's scripts, "sign-off" the `signoff` command. Sign-off's figures are
+from the whole runs of the tile at commit 35e8b4a and of the top at commit
+af5d8b5, on the layouts of those commits (the tile's is the same at both); the own checks ran on the same
+layouts. Figures that involve the SRAMs rest on their typical-only views
+and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +11.8 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
-| cluster clock, flat across both levels | 909 ps | setup +5.0 ps (SS), hold +10.6 ps (FF), both modes | own flat timing |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | top setup +0.5 ps (SS), hold +10.4 ps (FF), both modes, with the tiles by their Liberty | sign-off, top |
-| operand port budget | 590 ps at the top (630 ps in the tile) | met at both levels; tile port-register skew 17.1 ps against 30 | sign-off |
+| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +6.4 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
+| cluster clock, flat across both levels | 909 ps | setup +19.0 ps (SS), hold +10.4 ps (FF), both modes | own flat timing |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | top setup +13.0 ps (SS), hold +10.1 ps (FF), both modes, with the tiles by their Liberty | sign-off, top |
+| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps port-register skew at 20.5 ps against 45 | sign-off |
+| one set of tile budgets for all eight placements | every tile pin within its budget | all but 9 pin groups; worst setup -10.9 ps (fill_data, tile 0), hold -14.7 ps (operand outputs, tile 3) | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 90.3 ps (SS), 66.6 ps (FF) | own skew script |
-| partition utilization | 48% | 47.3% of the core less the SRAMs | sign-off, tile figures |
-| near-square partition | | die 151.7 x 148.5 um | sign-off, tile |
-| SLVT share | at most 32% of cells | tile 4.3%, top 16.5% | flow reports, ECO netlist |
-| cluster power | about 0.6 W and the spine (plan estimate) | 928 mW at SS on the workload: each tile 114.5 mW by its own run, the SRAMs at 4 mW each as the limits give them | sign-off, top |
-| static IR drop | 1% tile, 2% top and PLL supply | tile 0.55%; top 5.29% on VDD and 4.66% on VSS at the tiles (open, a limit of the analysis), 0.49% on VDDA, fed at the bumps with each tile at 114.5 mW | sign-off |
-| static IR drop, tiles' loads at their pins | 2% top | VDD 0.314% at the tiles, 1.563% at the cells; VSS 0.221% and 1.810% | own `make top-ir` |
-| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +75.7 ps, lock synchronized | own PLL-region script |
+| cluster clock skew across the hierarchy | 100 ps | 99.3 ps (SS), 82.8 ps (FF) | own skew script |
+| partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
+| tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
+| top outline | at most 345,600 um² | 343,819 um², 1,294.11 x 265.68 um | sign-off goal, top |
+| SLVT share | at most 32% of cells | tile 4.9%, top 18.2% | own floorplan checks |
+| cluster power | about 0.6 W and the spine (plan estimate) | 928.8 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
+| static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
+| static IR drop, top cells | 2% | VDD 1.575%, VSS 1.884% | own `make top-ir` |
+| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.44%, 0.23%, 0.59%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
+| static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
+| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +27.9 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
-| tile cells | about 25,000 (limit 50,000) | 21,894 logic cells, 16 banks | sign-off, tile |
-| top cells | about 16,000 (limit 32,000) | 15,507 logic cells at synthesis | synthesis |
+| tile cells | about 25,000 (limit 50,000) | 21,907 logic cells; 27,862 placed | sign-off, tile; own floorplan check |
+| top cells | about 16,000 (limit 32,000) | 15,460 logic cells; 32,320 placed | sign-off, top; own floorplan check |
+| cluster cells | about 216,000 | 190,716 logic cells (sign-off's `all_levels_cells`); 255,216 placed, 18.2% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
 | mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20) | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
-| DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows) | sign-off |
+| DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break) | sign-off |
 
 Two items of the top's sign-off are taken on their reasons and not verified
 by it: the operand ports' crossings and the asynchronous assertion of the
