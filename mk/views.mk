@@ -147,7 +147,8 @@ views-collect:
 	done
 	$(view_manifest)
 
-# After the sign-off runs: each level's report and verdict join the views.
+# After the sign-off runs: each level's report and verdict join the views,
+# and the per-placement budget reports of the own checks that ran since.
 views-reports:
 	@for level in $(VIEW_LEVELS); do \
 	  report=$(VIEW_REPORTS)/$$level/report.json; \
@@ -157,4 +158,8 @@ views-reports:
 	    || { echo "FAIL: $$report has no verdict or inputs"; exit 1; }; \
 	done
 	@for level in $(VIEW_LEVELS); do cp $(VIEW_REPORTS)/$$level/report.json $(VIEWS)/$$level/signoff_report.json; done
+	@if compgen -G '$(VIEW_PLACEMENT_REPORTS)/*.rpt*' > /dev/null; then \
+	  mkdir -p $(VIEWS)/titania_smem/placement_budgets; \
+	  cp $(VIEW_PLACEMENT_REPORTS)/*.rpt* $(VIEWS)/titania_smem/placement_budgets/; \
+	else echo "FAIL: no per-placement budget reports in $(VIEW_PLACEMENT_REPORTS)"; exit 1; fi
 	$(view_manifest)
