@@ -279,6 +279,16 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 4,972
+   * - :doc:`release`
+     - both
+     - release 1.0, make signoff from a clean clone: tile PASS, top OPEN (ir)
+     - 6a65d04
+     - +13.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,972
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

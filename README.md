@@ -18,6 +18,26 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 
 ## Status
 
+**Release 1.0 is commit 6a65d04** (tag `v1.0`). `make signoff` ran once
+from a clean clone of it with an empty `build/`
+([runs/release.rst](runs/release.rst)): the tile gave SIGNOFF PASS and the
+top SIGNOFF OPEN on its two IR tool items, with every figure below equal to
+the closure runs'. The tile is signed off; the top is not. Open at release,
+each with its best figure and cause:
+
+- The top's static IR drop at the tiles, 5.29% (VDD) and 4.83% (VSS)
+  against 2% in sign-off's analysis, which draws each tile's whole load at
+  one node at its centre. The project's stand-in reads 1.37% and 1.25% of
+  the 3% a rail across both levels, and 1.575% and 1.884% at the top's
+  cells against 2%.
+- The tile's one set of port budgets at its eight placements: the fill bus
+  misses by 10.9 ps (setup, tile 0) and 9.8 ps (hold, tile 3), the operand
+  outputs by up to 14.7 ps (hold, tiles 3 and 4). One register stage of the
+  fill bus serves four tiles, and the operand outputs' figure keeps a
+  pessimism of the tile's view; flat timing meets every path.
+- The top's run against the release bars (`--release`) has not been made;
+  with the IR items open it cannot pass them.
+
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit, and CI runs the coverage check with the
@@ -78,8 +98,10 @@ the routed tile (`make tile-final`, scaled down), committed under
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Sign-off's figures are
 from the whole runs of the tile at commit 35e8b4a and of the top at commit
-af5d8b5, on the layouts of those commits (the tile's is the same at both); the own checks ran on the same
-layouts. Figures that involve the SRAMs rest on their typical-only views
+af5d8b5, on the layouts of those commits (the tile's is the same at both),
+and the own checks ran on the same layouts. The release run at commit
+6a65d04 rebuilt the same layouts from a clean clone and gave the same
+figures ([runs/release.rst](runs/release.rst)). Figures that involve the SRAMs rest on their typical-only views
 and are estimates.
 
 | target (specification) | limit | measured | run |
