@@ -49,7 +49,7 @@ ci-top: $(BUILD)/titania_smem/1_synth.v
 SIGNOFF_JOBS ?= 12
 OWN_CHECKS := tile-check-final top-check-final tile-check-final-negative top-check-final-negative \
   top-placement-budgets top-placement-budgets-negative \
-  scan-shift xcheck-netlist scan-shift-negative xcheck-netlist-negative \
+  scan-shift xcheck-netlist scan-shift-negative xcheck-netlist-negative xcheck xcheck-negative \
   top-flat-timing top-skew top-pll-region top-path-classes
 
 .PHONY: signoff own-checks

@@ -77,3 +77,21 @@ xcheck: $(BENCH_BUILD)/xcheck.f
 	  ( $(call bench_verdict,$$log,$$status) ) || failed=1; \
 	done; \
 	exit $$failed
+
+# The AXI master with its arvalid register reset to X must fail the check.
+XCHECK_NEGATIVE := $(BENCH_BUILD)/xcheck_negative
+XCHECK_MUTANT := $(XCHECK_NEGATIVE)/spine_axi.sv
+
+$(XCHECK_MUTANT): rtl/top/spine_axi.sv
+	@mkdir -p $(@D)
+	sed -e "0,/axi_arvalid <= 1'b0;/s//axi_arvalid <= 1'bx;/" $< > $@
+	@! cmp -s $< $@ || { echo "no reset of axi_arvalid in $<"; exit 1; }
+
+.PHONY: xcheck-negative
+xcheck-negative: $(XCHECK_MUTANT)
+	@if $(MAKE) --no-print-directory xcheck BENCH_BUILD=$(XCHECK_NEGATIVE) XCHECK_ORDERS=0 \
+	    BENCH_RTL="$(subst rtl/top/spine_axi.sv,$(XCHECK_MUTANT),$(BENCH_RTL))" > $(XCHECK_NEGATIVE)/xcheck.log 2>&1; then \
+	  echo "arvalid_x: not caught"; exit 1; \
+	else \
+	  echo "arvalid_x: failed as it must: $$(grep -m 1 '^FAIL' $(XCHECK_NEGATIVE)/xcheck.log)"; \
+	fi
