@@ -8,9 +8,11 @@ south edge, each with a forwarded clock. The ports and registers are
 specified in :doc:`interface`, and the design in :doc:`plan`.
 
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
-last whole sign-off run ended OPEN, with the static IR drop at the tiles left
+whole sign-off runs end OPEN, with the static IR drop at the tiles left
 as a limit of the sign-off command's analysis (commit af5d8b5, run record
-*Closure at the outline goals*). The Power section below gives the figures
+*Closure at the outline goals*, and the release 1.0 run at commit 6a65d04,
+run record *Release 1.0*, with the same figures). The top's run against the
+release bars fails on that item. The Power section below gives the figures
 that stand in for it. The tile's one set of budgets also misses at some
 placements, as the Views section says.
 
@@ -19,7 +21,7 @@ Views
 
 ``make views`` builds both levels to their final layouts and gathers what the
 chip takes under ``build/views/``, one folder per level. Corners are SS
-(0.63 V, 100 C) for setup and FF for hold, with TT for power, and the modes are
+(0.63 V, 100 C) for setup and power and FF for hold, and the modes are
 functional (``func``) and scan shift (``shift``). ``make signoff`` adds each
 level's sign-off report once both runs are over (``make views-reports``, which
 fails if either report is missing). ``build/views/MANIFEST`` is generated
@@ -113,8 +115,10 @@ stated figures.
      - sign-off timing (sdc) of the top
      -
    * - ``titania_smem/placement_budgets/*.rpt``
-     - ``make top-placement-budgets``
-     - written by our per-placement budget check
+     - ``make top-placement-budgets``, copied by ``make views-reports``
+     - written by our per-placement budget check (added to the release 1.0
+       build's views after its run, which had gathered them before the check
+       ran)
      - estimates (SRAM)
    * - ``titania_smem/scan_chains.tsv``
      - ``make top-final``
@@ -298,7 +302,10 @@ buffers end EMPTY and failed. A fabric reset drops the descriptors that have
 not yet reached a tile queue. The testbench resets each domain alone in
 mid-traffic with an access in the first cycle after the reset ends, and our X
 checks find no control output unknown after reset, on the RTL for five orders
-of release and on the routed netlists.
+of release (``make xcheck``) and on the routed netlists (``make
+xcheck-netlist``). Both are part of ``make signoff`` with their negative
+targets; the release 1.0 run had only the netlist check, and the RTL check
+passed when it was run at commit 8f5a8c6.
 
 Power
 -----
@@ -346,8 +353,9 @@ On the workload at SS each tile draws 114.6 mW by its own sign-off run (commit
 outline, and the cluster 928.8 mW by the top's (commit af5d8b5). Both are
 estimates that err high: sign-off counts each SRAM at the power its
 typical-only view states (2.89 mW) plus the 4 mW at full access that the
-limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL at its stated
-3 mW.
+limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL likewise at
+the 3 mW of its Liberty view plus the limits' 3 mW, 6 mW on ``VDDA``, so the
+``VDDA`` drop errs high as well.
 
 The tile's own run reads 0.47% on ``VDD`` and 0.44% on ``VSS`` inside the
 tile. The top's drop at the tiles is the item that sign-off leaves open. Its
@@ -361,7 +369,7 @@ top-ir`` stands in for it, with the reports of both runs:
    :header-rows: 1
 
    * - rail
-     - top cells, every resistance as the kit gives it
+     - top cells, M1 to M7 as the kit gives them, M8 and M9 as M7
      - tiles at their pins (M6 ideal)
      - total at the tiles with the tile's own drop and the pin-bar bound
    * - ``VDD``
@@ -397,7 +405,7 @@ Floorplan
 
 The LEF gives the exact outline. The operand pins of each tile sit right
 under that tile, so the MAC array of tile i should stand directly south of it.
-The cluster routes signals on M1 to M7 and its supply mesh on M8 and M9, over
+The cluster routes signals on M2 to M7 and its supply mesh on M8 and M9, over
 the whole outline, so chip wires must route around it and connect at the edge
 pins. The PLL sits against the north edge in
 the middle, 45 x 45 um with a 10 um halo and a routing blockage over it. The

@@ -35,7 +35,9 @@ Levels and sizes
      - 16,000
      - 8 ``smem_tile``, 1 ``cluster_pll``
 
-The cluster as placed is about 216,000 cells, 128 SRAM macros and one PLL.
+The specification estimates the cluster at about 216,000 cells, 128 SRAM
+macros and one PLL. As placed it has 255,216 cells, taps and fill aside
+(190,716 logic cells in sign-off's count over both levels).
 Each level has a sign-off configuration in ``signoff/``, and both are
 checked in two modes, functional (``func``) and scan shift (``shift``).
 
@@ -172,7 +174,8 @@ of the middle channel, as first planned, the request also had to travel about
 290 um (about 260 ps), which left 5 ps of the cycle. At the south end, next to
 the request registers, the farthest grant register is about 170 um away
 (about 150 ps), so on the same estimates the stage needs about 795 ps of the
-909 ps cycle. The placed
+909 ps cycle. Both figures count about 175 ps for the registers' clock to
+output, their setup and the clock uncertainty. The placed
 timing of the tile at the slow corner settles it.
 
 Reads have the banks first. A fill word waits in its bank's queue until the
@@ -558,7 +561,7 @@ apart by some 20 ps, which neither level can take back from the other. The
 tile now takes 670 ps on its operand inputs and 720 ps on its outputs. The first plan also had a spine register
 next to every tile. The return network's side stages and the request
 arbiter serve four tiles each from the middle of the row, so the far tiles
-see up to 600 ps at their north pins, while at the tiles next to the middle
+see up to 610 ps at their north pins, while at the tiles next to the middle
 the spine's registers fire before the tile's. The north budgets are
 therefore 600 ps, except where the tile's own paths are longer (the
 descriptor's row and offset fields, the status outputs and the request
@@ -608,16 +611,22 @@ hold.
 
    * - figure
      - value
-   * - standard cells (estimate)
-     - about 4,500 um²
+   * - standard cells, final, measured at RTL freeze
+     - 5,036 um²
    * - SRAM, 16 x 16.72 x 42 um
      - 11,236 um²
-   * - core for 48%, 4,500 / 0.48 + 11,236
-     - about 20,600 um²
-   * - outline
-     - about 145 x 145 um (21,025 um²)
-   * - utilization as signoff counts it, 15,736 / 21,025
-     - 75%
+   * - core for 48%, 5,036 / 0.48 + 11,236
+     - about 21,730 um²
+   * - core as built
+     - 149.53 x 145.26 um (21,721 um²)
+   * - outline, with the core margins
+     - 151.69 x 147.42 um (22,362 um², goal at most 22,400)
+   * - utilization as sign-off counts it, macros included
+     - 75.5% in the tile's sign-off run
+
+Our first estimate of 4,500 um² of cells gave about 145 x 145 um. The
+outline was sized again from the measured area at RTL freeze, and that
+outline is the goal in the limits.
 
 The macros stand in three pairs of columns of three slots each, 18 slots for 16
 banks. In each pair the two columns face their pins into a vertical bank
@@ -631,14 +640,14 @@ operand pins. The fill bus enters at the north and runs down the channels, and
 the DMA engine, the descriptor queues and the tag table sit at the north end of
 the middle channel. Read data runs south to the output registers along the
 south edge. With 8 banks the macro area is the
-same, so the outline stays near 145 um, but the 84 um macros need another
+same, so the outline stays near 150 um, but the 84 um macros need another
 arrangement, which we make only if that count is chosen.
 
 Top
 ~~~
 
 The eight tiles stand in one row along the south edge, tile 0 at the west, with
-12 um channels between them. Below them a strip of about 6 um holds one buffer
+channels of 11.18 um between them (at most 12). Below them a strip of about 6 um holds one buffer
 per operand port, each right under its tile pin, and the forwarded clocks take
 the same kind of buffer. The spine, about 110 um deep, runs along the north
 edge.
@@ -648,10 +657,12 @@ edge.
 
    * - figure
      - value
-   * - width, 8 x 145 + 7 x 12 um
-     - about 1,250 um
-   * - height, 6 + 145 + 110 um
-     - about 261 um
+   * - width, 8 x 151.69 + 7 x 11.18 um and the core margins
+     - 1,294.11 um
+   * - height, 5.94 + 147.42 + 110.16 um and the core margins
+     - 265.68 um
+   * - area
+     - 343,819 um² (goal at most 345,600, which allows 12 um channels)
    * - PLL
      - 45 x 45 um, against the north edge in the middle, with a 10 um
        placement halo and a routing blockage over it
@@ -679,7 +690,7 @@ top checks them.
 Layers
 ~~~~~~
 
-The tile routes signals on M1 to M6 and has its supply pins on M6. The top
+The tile routes signals on M2 to M6 and has its supply pins on M6. The top
 routes signals up to M7 and uses M8 and M9 for the supply mesh, which is fed
 from the bump array.
 
@@ -718,6 +729,10 @@ notes on closing (section "asap7, at 20,000 cells and more") give 1.3% for a
 mesh at 1.6 W/mm² with each rail's bumps 50 um apart, fed at the 16 um pad
 areas. Drop between bumps grows with power density and with the square of the
 pitch, so 50 um bumps would give about 2.9% here, and 40 um gives about 1.8%.
+The measured 114.6 mW a tile (5.1 W/mm², high for the SRAM reason above)
+would give 2.7% at 40 um on the same estimate. The top's own analysis with
+the tiles' loads at their pins reads 1.575% (VDD) and 1.884% (VSS) at its
+cells, so the estimate is pessimistic for this mesh.
 VDD and VSS bumps therefore stand each on a pitch of 40 um or less, interleaved, fed at the pad area on wide M8 and M9 straps. The
 bump map is a committed part of the floorplan, and sign-off is fed only at
 those points. ``VDDA`` is a separate net at core voltage from two dedicated
@@ -749,7 +764,8 @@ the gates are open during shift. ``scan_mode`` selects ``clk_ref`` for the
 cluster tree and bypasses the reset synchronizers, so each domain's flops see
 their reset port directly. The reset synchronizer flops are the only flops left
 out of scan. Chains are stitched by location after the first global
-placement, and no chain ends on a synchronizer's first stage. ``scan_en``
+placement and again by clock leaf once the tree is built, and no chain ends
+on a synchronizer's first stage. ``scan_en``
 reaches the flops through a buffer tree, because it is timed like data at
 100 MHz.
 
@@ -857,5 +873,5 @@ reads the tag table and semaphores and writes them later is checked in a
 second, cycle-by-cycle model with its tables, the write queues and only the
 stalls and bypasses stated here. Both check ownership, data, order and
 deadlock at the smallest size at which requests collide, and run with
-``make model``. Each counterexample becomes a testbench case. The record of
-the model runs in ``runs/`` gives each model's size and what it leaves out.
+``make model``. Each counterexample becomes a testbench case. The models'
+sizes, results and what they leave out are in ``doc/models.rst``.

@@ -2,7 +2,8 @@
 # (scripts/ir_tiles.tcl says why). It reads the final DEF, the tile's power
 # from the tile's whole sign-off run and every other instance's from the
 # top's, so it runs after both. Each rail is judged twice: the cells with
-# every resistance as the kit gives it, the tiles with M6 taken as ideal.
+# the kit's resistances (M8 and M9 at M7's sheet resistance, which the kit
+# leaves out), the tiles with M6 taken as ideal.
 
 IR_BUILD := $(TOP_BUILD)/ir
 IR_LIMIT_PCT := 2.0

@@ -240,14 +240,41 @@ because one side stage drives four tiles. Attempts and what they gave:
    * - fill bus 625 ps and 10 ps early, operand outputs 15 ps late (tile)
      - not run: the tile's fill_data came to -0.3 inside and its utilization to 49.1%
      -
+   * - fill_data 625 ps and 15 ps early, operand outputs 15 ps late (tile)
+     - not run at the top: tile ECO WNS +0.3 ps, utilization 49.13%
+     -
+   * - as above, operand outputs 700 ps and 20 ps late (tile), top rebuilt
+     - rdreq_addr tile 3 -259.2 (the top's request path misses by 275.6 ps)
+     - met in func, worst +3.8 (operand outputs tile 3); shift, whose budgets were left as they were, -5.1; tile utilization 49.08%
 
-The cause is the fill bus's single register stage for four tiles. A stage
+The last two rows were made on commit 8f5a8c6 with only the tile's budgets
+changed (in both its constraints and signoff/smem_tile.toml), in build
+folders of their own, and were not committed. Any change to the tile's
+constraints gives a new synthesis netlist and a new layout, and both came
+out 70 to 76 um2 larger (5,145 and 5,151 um2 against 5,075), over the
+utilization band of the floorplan check. The top built on the second one
+met every hold budget in functional mode, but its request path from tile 3
+missed setup by 275.6 ps: that tile's view gives 501.6 ps from clk_core to
+``rdreq_addr[38]`` at SS.
+
+The fill bus misses because one register stage serves four tiles. A stage
 next to each tile, as the first plan had it, would narrow the window to
 one placement's wire; that is an RTL change after freeze and is not made.
-The operand outputs' hold figure is pessimistic by construction: the tile's
-view cannot remove the pessimism of the tile's clock trunk that clk_mac
-shares with the output registers, and a flat run read these pins 5 to
-12 ps better than the check. The misses stand in ``signoff/pending``.
+The operand outputs miss because their hold budget does not allow for the
+forwarded clock. The tile lets clk_mac leave up to 30 ps after the mean
+arrival (the output delays on clk_mac), and the MAC array holds 0 ps
+against clk_mac at the top's pins, but the outputs' budget only promises
+that they hold until the mean arrival. The top's data and clock take one
+port buffer and a similar wire each, so by the budgets alone the outputs
+would have to hold 30 ps past the mean arrival. In this layout clk_mac
+leaves about 4 ps before the mean arrival at FF, and the miss comes from
+the view: clk_mac and the outputs take the tile's clock trunk under
+opposite derates without the pessimism removal of a flat run, about 15 ps
+at FF. A flat run reads these pins 5 to 12 ps better than the check and
+meets them, and a budget of 20 ps past the mean arrival covers all eight
+placements (last row). Taking the new budgets needs a tile closed under them
+within the utilization band, which is not done. The misses stand in
+``signoff/pending``.
 
 Whole sign-off runs
 -------------------

@@ -289,6 +289,36 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 4,972
+   * - :doc:`closure`
+     - tile
+     - ECO with new fill_data and operand-output budgets, not committed (utilization 49.13%)
+     - 8f5a8c6
+     - +0.3
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,151
+   * - :doc:`closure`
+     - tile
+     - the same with the operand outputs at 700 ps and 20 ps late, not committed (utilization 49.08%)
+     - 8f5a8c6
+     - +0.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 5,145
+   * - :doc:`closure`
+     - top
+     - ECO on that tile, timed by the per-placement check (request path from tile 3)
+     - 8f5a8c6
+     - -275.6
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

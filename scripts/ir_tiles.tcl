@@ -6,8 +6,8 @@
 # own grid, and the tile's own run takes the bars as ideal sources. This
 # check reads the same layout in two ways and judges each part where its
 # model holds:
-#   cells   every resistance as the kit gives it; the worst drop at any
-#           instance other than a tile
+#   cells   M1 to M7 as the kit gives them, M8 and M9 at M7's sheet
+#           resistance; the worst drop at any instance other than a tile
 #   tiles   M6 taken as ideal (the tiles' pin bars, and the spine's M6
 #           straps); the worst drop at the tiles
 # Loads: each tile at the power of its own sign-off run, every other

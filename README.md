@@ -22,8 +22,9 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 from a clean clone of it with an empty `build/`
 ([runs/release.rst](runs/release.rst)): the tile gave SIGNOFF PASS and the
 top SIGNOFF OPEN on its two IR tool items, with every figure below equal to
-the closure runs'. The tile is signed off; the top is not. Open at release,
-each with its best figure and cause:
+the closure runs'. The target itself ended with exit status 2, because the
+project's per-placement budget check fails. The tile is signed off; the top
+is not. Open at release, each with its best figure and cause:
 
 - The top's static IR drop at the tiles, 5.29% (VDD) and 4.83% (VSS)
   against 2% in sign-off's analysis, which draws each tile's whole load at
@@ -33,10 +34,16 @@ each with its best figure and cause:
 - The tile's one set of port budgets at its eight placements: the fill bus
   misses by 10.9 ps (setup, tile 0) and 9.8 ps (hold, tile 3), the operand
   outputs by up to 14.7 ps (hold, tiles 3 and 4). One register stage of the
-  fill bus serves four tiles, and the operand outputs' figure keeps a
-  pessimism of the tile's view; flat timing meets every path.
-- The top's run against the release bars (`--release`) has not been made;
-  with the IR items open it cannot pass them.
+  fill bus serves four tiles. The operand outputs' hold budget does not
+  allow for `clk_mac` leaving up to 30 ps after the mean arrival, and the
+  tile's view adds some 15 ps of pessimism; flat timing meets every path.
+  Budgets that cover these pins (operand outputs holding 20 ps past the
+  mean arrival) need the tile closed again under them, and the two tiles
+  built with new budgets came out at 49.08% and 49.13% utilization, over the floorplan
+  check's band ([runs/closure.rst](runs/closure.rst)).
+- Against the release bars (`signoff run --release`), where an open item
+  fails, the tile gives SIGNOFF PASS and the top SIGNOFF FAIL on the two IR
+  items alone, with 29 checks passed.
 
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
@@ -49,7 +56,8 @@ of its core less the SRAMs, and the top 1,294.11 x 265.68 um (343,819 um²
 against 345,600).
 
 The tile partition `smem_tile` is signed off: its whole sign-off run gave
-SIGNOFF PASS, 28 checks with the outline goal (commit 35e8b4a,
+SIGNOFF PASS, 28 checks with the outline goal (commit 35e8b4a, 29 in the
+release run, which counts its record check,
 [runs/closure.rst](runs/closure.rst)). The top level `titania_smem` is
 **not signed off**: its whole run after the tile's gave SIGNOFF OPEN (commit af5d8b5,
 45 minutes): 28 checks passed, the outline goal, DRC, LVS, placement,
@@ -69,18 +77,37 @@ What stays open, as [signoff/pending](signoff/pending) lists it:
   their hold budget at tiles 3 and 4 by up to 14.7 ps. The fill bus has one
   register stage for four tiles, so its arrival spans from before the mean
   clock arrival at the tiles next to the middle to over 600 ps at the far
-  ones; the operand outputs' figure keeps a pessimism of the tile's view
-  that a flat run does not have. Flat timing across both levels meets every
-  path (below).
+  ones. The operand outputs' hold budget of 0 does not allow for `clk_mac`
+  leaving up to 30 ps after the mean arrival, and the tile's view adds some
+  15 ps of clock-trunk pessimism that a flat run does not have. Flat timing
+  across both levels meets every path (below).
 
-What the sign-off runs leave out, as their notes say: DRC is run on a fifth
-of each die's 10 um windows, drawn by the command (702 of 3,510 at the top,
-48 of 240 at the tile), and markers in rules that the kit's stock blocks
-break too are not judged; ASAP7 has no LVS deck, so LVS traces metal and
-vias to the cells' pins; power and IR drop rest on the SRAMs' and the PLL's
-stated power, and err high, because sign-off counts each SRAM at its
-Liberty power (2.89 mW) plus the 4 mW of the limits, 110.2 mW of the
-tile's 114.6 mW, where the specification's 4 mW each would give 64 mW.
+What the sign-off runs leave out, as their notes say:
+
+- DRC is run on a fifth of each die's 10 um windows, drawn by the command
+  (702 of 3,510 at the top, 48 of 240 at the tile), and markers in rules
+  that the kit's stock blocks break too are not judged. The SRAM and the
+  PLL are black boxes there and in LVS, taken as their LEF pins.
+- ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins,
+  and the top's LVS traces the tiles to their pins without looking inside.
+- Power and IR drop rest on the SRAMs' and the PLL's stated power, and err
+  high: sign-off counts each SRAM at its Liberty power (2.89 mW) plus the
+  4 mW of the limits, 110.2 mW of the tile's 114.6 mW, where the
+  specification's 4 mW each would give 64 mW, and the PLL at its Liberty's
+  3 mW plus the limits' 3 mW. Activity comes from a run without cell
+  delays, so glitch power is left out.
+- One set of RC rules serves the slow and the fast corner, so hold at FF is
+  read on the same parasitics as setup. Paths through the SRAM or the PLL
+  rest on their typical-only views and are estimates.
+- Equivalence is proved with `scan_en` low only, and the scan outputs are
+  not compared. At the tile, 65 of 27,578 compare points of the RTL check
+  (the semaphore counts among them) rest on 20,000 random cycles, not on a
+  proof.
+- Crossings are checked for structure, and not in shift mode. Gray coding,
+  pulse widths and data stability are left to the testbench.
+- Mutants that change only a RAM's idle pins, unused reads, word order or
+  scan mode are set aside by rule without proof and others drawn in their
+  place (8 at the tile, 10 at the top).
 
 The top's final database (`make top-final`) is the ECO's with rows laid
 through the band of the tiles and their channels, which the floorplan leaves
@@ -108,12 +135,13 @@ and are estimates.
 |---|---|---|---|
 | cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +6.4 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
 | cluster clock, flat across both levels | 909 ps | setup +19.0 ps (SS), hold +10.4 ps (FF), both modes | own flat timing |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | top setup +13.0 ps (SS), hold +10.1 ps (FF), both modes, with the tiles by their Liberty | sign-off, top |
-| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps port-register skew at 20.5 ps against 45 | sign-off |
+| all clocks at the top, with the tiles by their Liberty | met | setup +13.0 ps (SS, the worst path is the cluster clock's fill bus into tile 0), hold +10.1 ps (FF), both modes | sign-off, top |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +231.8 ps (AXI ports +113.9 ps), clk_fab +1,238.4 ps (AHB ports +566.2 ps), clk_ref +8,558.5 ps | own `make top-path-classes`, the layout tool's timer |
+| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps port-register skew at 18.4 ps against 45 (20.5 ps in shift mode, against 500) | sign-off |
 | one set of tile budgets for all eight placements | every tile pin within its budget | all but 9 pin groups; worst setup -10.9 ps (fill_data, tile 0), hold -14.7 ps (operand outputs, tile 3) | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 99.3 ps (SS), 82.8 ps (FF) | own skew script |
+| cluster clock skew across the hierarchy | 100 ps | 99.3 ps (SS), 82.8 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
 | partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
 | tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
 | top outline | at most 345,600 um² | 343,819 um², 1,294.11 x 265.68 um | sign-off goal, top |
@@ -125,19 +153,23 @@ and are estimates.
 | static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +27.9 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
-| tile cells | about 25,000 (limit 50,000) | 21,907 logic cells; 27,862 placed | sign-off, tile; own floorplan check |
-| top cells | about 16,000 (limit 32,000) | 15,460 logic cells; 32,320 placed | sign-off, top; own floorplan check |
+| tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 21,907 logic cells; 27,862 placed | sign-off, tile; own floorplan check |
+| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,460 logic cells; 32,320 placed | sign-off, top; own floorplan check |
 | cluster cells | about 216,000 | 190,716 logic cells (sign-off's `all_levels_cells`); 255,216 placed, 18.2% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
-| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20) | sign-off |
+| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20); sign-off set aside 8 (tile) and 10 (top) by rule without proof and drew others | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
-| DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break) | sign-off |
+| DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break; the SRAM and the PLL are black boxes taken as their LEF pins, and the top's LVS traces the tiles to their pins only) | sign-off |
 
-Two items of the top's sign-off are taken on their reasons and not verified
-by it: the operand ports' crossings and the asynchronous assertion of the
-resets, both listed as "other" in `signoff/titania_smem.toml`. Sign-off
-traces the forwarded MAC clocks back to `clk_ref` through the PLL's arc, so
-it counts each operand port and its tile register as two domains, though one
-clock times both.
+Thirteen crossings of the top's sign-off, listed as "other" in
+`signoff/titania_smem.toml`, are taken on their reasons and not verified by
+it. Nine are the operand pin groups: sign-off traces the forwarded MAC
+clocks back to `clk_ref` through the PLL's arc, so it counts each operand
+port and its tile register as two domains, though one clock times both. The
+other four are the asynchronous assertion of the reference, core, NoC and
+fabric resets, and the lock signal, whose loss clears the lock synchronizer
+at once, closes the cluster clock gate and asserts the core reset without a
+clock. At the tile, the core reset's path in shift mode, which bypasses the
+reset synchronizer, is listed the same way.
 
 ## Building and testing
 
@@ -151,7 +183,7 @@ under `build/` is made from committed files.
 |---|---|
 | `make test` | the CI run: function checks (design, bench, mutants, coverage) at both levels, the tile through placement with its stop checks, floorplan check and equivalence, and early sign-off at both levels |
 | `make bench`, `make bench-NAME` | the testbench runs in the four-state simulator |
-| `make xcheck` | no control output unknown after reset, for five orders of releasing the resets |
+| `make xcheck` | no control output unknown after reset, for five orders of releasing the resets; `xcheck-negative` shows it failing on an AXI master whose `axi_arvalid` resets to X |
 | `make model` | the Murphi protocol models (outside CI; installs rumur) |
 | `make tile-final`, `make tile-views` | the tile to GDS, and its abstract and Liberty views |
 | `make top-route`, `make top-final` | the top to a routed layout on the tile's views, and to its ECO'd final database and GDS |
