@@ -252,7 +252,11 @@ changed (in both its constraints and signoff/smem_tile.toml), in build
 folders of their own, and were not committed. Any change to the tile's
 constraints gives a new synthesis netlist and a new layout, and both came
 out 70 to 76 um2 larger (5,145 and 5,151 um2 against 5,075), over the
-utilization band of the floorplan check. The top built on the second one
+utilization band of the floorplan check. By cell class against the
+committed tile's final netlist the growth is in buffers (+57 and +47 um2),
+logic (+19) and flops (-2 and +13), with the hold cells 3 to 4 um2 fewer,
+so it comes from the repair of a new placement rather than from the
+budgets' hold padding. The top built on the second one
 met every hold budget in functional mode, but its request path from tile 3
 missed setup by 275.6 ps: that tile's view gives 501.6 ps from clk_core to
 ``rdreq_addr[38]`` at SS.

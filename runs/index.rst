@@ -319,6 +319,16 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 
      - 
+   * - :doc:`release`
+     - top
+     - release bars (--release): SIGNOFF FAIL on the two IR tool items alone, 29 passed
+     - 6a65d04
+     - +13.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 4,972
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

@@ -6,15 +6,22 @@ Release 1.0 is commit 6a65d04 (tag ``v1.0``). It was cloned afresh, with
 ``make signoff`` ran once in it, as chip integration would run it: both
 levels from synthesis to GDS with their ECOs, the views, the own checks,
 the whole sign-off of the tile and then the top, the views' reports and the
-IR stand-in. It started at 01:40 and ended at 03:17 (UTC, on the
-session's machine), 97 minutes; the peak resident memory of a
+IR stand-in. It started at 01:40 and ended at 03:17 UTC, 97 minutes; the peak resident memory of a
 single process was 20.2 GB (``/usr/bin/time -v``).
 The target ended with exit status 2, because the per-placement budget check
 fails, as listed in ``signoff/pending``; every other step passed.
 
 The layouts are the same as those of the closure runs (commit af5d8b5, run
 record *Closure at the outline goals*): the flow repeats exactly at its
-fixed thread count, and every figure below equals that record's.
+fixed thread count, and every figure below equals that record's. Each level
+counts one check more than the closure runs did: the record check, which
+compares the run with ``runs/signoff.csv``. At commit 6a65d04 that file
+still held the figures of the top's run at commit 13a83ab (setup +0.5 ps),
+which the later figures pass within the check's tolerance; the file was
+brought up to the closure runs in the next commit. The IR rows of
+``signoff/pending`` at commit 6a65d04 also still quoted the run before
+(4.66% on ``VSS``, 0.221% and 1.810% from ``make top-ir``); the next commit
+gives the figures of this run.
 
 Verdicts
 --------
@@ -86,16 +93,44 @@ Release bars and another draw of DRC windows
 * ``signoff run signoff/smem_tile.toml --release --out
   build/signoff/smem_tile.release`` in the release build: SIGNOFF PASS, 29
   passed.
-* ``signoff run signoff/titania_smem.toml --release`` was not run in this
-  session. With the two IR items open as tool items it cannot pass the
-  release bars, where an open item fails.
+* ``signoff run signoff/titania_smem.toml --release -j 8 --out
+  build/signoff/titania_smem.release`` in the release build, after the
+  tile's runs, 69 minutes, peak 20.0 GB: SIGNOFF FAIL, 29 passed, failed:
+  ir. Under the release bars an open item fails, and the two IR items are
+  the only ones; every other check passed with the whole run's figures
+  (DRC on the same 702 windows, 0 markers beyond the stock rules). Tried
+  again with the same sign-off version, the IR items read as before:
+
+  .. code-block:: text
+
+     FAIL  ir           1 of 3 items passed, 1460 s
+             fail drop/VDD: 5.2911 % (at most 2), 33.3 mV at u_tile6 (1054.32, 79.197) [open: tool: ...]
+             fail drop/VSS: 4.8305 % (at most 2), 30.4 mV at u_tile0 (77.139, 78.813) [open: tool: ...]
+     SIGNOFF FAIL titania_smem (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 * ``signoff run signoff/smem_tile.toml --only drc --seed 2 --out
-  build/signoff/smem_tile.drc2``: 48 more of the tile's 240 windows, 0
+  build/signoff/smem_tile.drc2``: another 48 of the tile's 240 windows, 0
   markers beyond the stock rules, 22,468 markers in 10 stock rules not
   judged.
-* ``signoff run signoff/titania_smem.toml --only drc --seed 2 --out
-  build/signoff/titania_smem.drc2`` started at 02:52 and had not finished
-  at 03:25, when this work was recorded; it gave no result.
+* ``signoff run signoff/titania_smem.toml --only drc --seed 2 -j 4 --out
+  build/signoff/titania_smem.drc2``, started again at 03:46 beside the
+  top's release run, 99 minutes, peak 7.6 GB: 702 windows of the 3,510,
+  0 markers beyond the stock rules, 463,052 markers in 16 stock rules not
+  judged. How far the two draws of each level overlap was not measured (the
+  runs keep no list of their windows), so at most two fifths of each die have been
+  judged.
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 5931 s
+             note: the deck ran on 702 of the die's 3510 windows; --seed draws others
+             note: 463052 markers lie in 16 rules that stock blocks break too, and are not judged
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 6a65d04, with only ``PATH`` set and
+``HOME`` pointing nowhere, passed in 522 s (8 min 42 s), with the
+machine otherwise running only the top's second DRC draw.
 
 Views
 -----
@@ -105,5 +140,7 @@ netlist, SPEF, SDC and budget tables of both levels, the budget sets, the
 chain lists, the bump map, the PLL's views and each level's sign-off report
 with its verdict (tile PASS, top OPEN, each on the GDS handed over). The
 per-placement budget reports were made after the views were gathered and
-are missing from this build's views; ``make views-reports`` now copies them
-as well.
+were missing from this build's views. ``make views-reports`` now copies them
+as well, and it was run once more on the release build from commit 8f5a8c6
+(it only copies): the MANIFEST now lists 38 files, the four per-placement
+reports among them.

@@ -86,7 +86,9 @@ What the sign-off runs leave out, as their notes say:
 
 - DRC is run on a fifth of each die's 10 um windows, drawn by the command
   (702 of 3,510 at the top, 48 of 240 at the tile), and markers in rules
-  that the kit's stock blocks break too are not judged. The SRAM and the
+  that the kit's stock blocks break too are not judged. A second draw of
+  each level on the release layouts (seed 2) found nothing beyond those
+  rules either; the overlap of the two draws is not known. The SRAM and the
   PLL are black boxes there and in LVS, taken as their LEF pins.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins,
   and the top's LVS traces the tiles to their pins without looking inside.
