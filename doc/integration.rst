@@ -11,7 +11,8 @@ The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
 whole sign-off runs end OPEN, with the static IR drop at the tiles left
 as a limit of the sign-off command's analysis (commit af5d8b5, run record
 *Closure at the outline goals*, and the release 1.0 run at commit 6a65d04,
-run record *Release 1.0*, with the same figures). The top's run against the
+run record *Release 1.0: make signoff from a clean checkout*, with the
+same figures). The top's run against the
 release bars fails on that item. The Power section below gives the figures
 that stand in for it. The tile's one set of budgets also misses at some
 placements, as the Views section says.

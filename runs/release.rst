@@ -1,5 +1,5 @@
 Release 1.0: make signoff from a clean checkout
-=============================================
+===============================================
 
 Release 1.0 is commit 6a65d04 (tag ``v1.0``). It was cloned afresh, with
 ``build/`` a link to a new, empty folder under ``/var/cache``, and
