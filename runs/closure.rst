@@ -246,6 +246,12 @@ because one side stage drives four tiles. Attempts and what they gave:
    * - as above, operand outputs 700 ps and 20 ps late (tile), top rebuilt
      - rdreq_addr tile 3 -259.2 (the top's request path misses by 275.6 ps)
      - met in func, worst +3.8 (operand outputs tile 3); shift, whose budgets were left as they were, -5.1; tile utilization 49.08%
+   * - top only: the ECO's north-pin hold pass leaves the fill trunks' buffers as they are, margin 55 ps
+     - not judged: 629 pins padded with 1,850 hold buffers, and the ECO's detailed route left 120 violations, so extraction refused the layout
+     -
+   * - the same at the 40 ps margin
+     - fill_data tile 0 -11.3
+     - fill_data tile 3 -9.7, operand outputs tile 3 -14.7
 
 The last two rows were made on commit 8f5a8c6 with only the tile's budgets
 changed (in both its constraints and signoff/smem_tile.toml), in build
@@ -260,6 +266,17 @@ budgets' hold padding. The top built on the second one
 met every hold budget in functional mode, but its request path from tile 3
 missed setup by 275.6 ps: that tile's view gives 501.6 ps from clk_core to
 ``rdreq_addr[38]`` at SS.
+
+The last two rows, on commit d04a237 and not committed, tested whether
+the far tile's setup miss came from the north-pin hold pass of the ECO. On
+tile 0's worst fill_data path a buffer of the trunk that the four tiles
+share (``load_slew13418``, BUFx5 after placement) is a delay cell after the
+ECO (HB1xp67, 103 ps at SS). Holding the trunks in that pass changed
+nothing, so the delay cell comes from an earlier hold pass (the clock
+tree's or the route's), and a larger margin with the trunks held pads too
+many pins to route. A fix would keep the fill trunks out of every hold pass
+at the top and pad each pin to its budget rather than to a margin against
+the view.
 
 The fill bus misses because one register stage serves four tiles. A stage
 next to each tile, as the first plan had it, would narrow the window to

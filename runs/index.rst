@@ -329,6 +329,26 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 4,972
+   * - :doc:`closure`
+     - top
+     - ECO with the fill trunks held in the north-pin hold pass, not committed (margin 55 ps: 120 route violations left)
+     - d04a237
+     - 
+     - 
+     - 
+     - 
+     - 120
+     - 
+   * - :doc:`closure`
+     - top
+     - the same at the 40 ps margin, timed by the per-placement check (fill_data tile 0)
+     - d04a237
+     - -11.3
+     - 
+     - -9.7
+     - 0
+     - 0
+     - 
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off
