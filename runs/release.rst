@@ -125,6 +125,19 @@ Release bars and another draw of DRC windows
              note: the deck ran on 702 of the die's 3510 windows; --seed draws others
              note: 463052 markers lie in 16 rules that stock blocks break too, and are not judged
 
+The same at commit 2621e4a
+-------------------------
+
+``make signoff`` ran again in a fresh clone of commit 2621e4a (after the
+release, with the document fixes and the RTL X check among the own checks)
+with an empty ``build/``: 06:12 to 07:44 UTC, 92 minutes, peak 20.4 GB,
+exit status 2 on the per-placement budget check alone. Tile SIGNOFF PASS
+(29 passed), top SIGNOFF OPEN (29 passed, open: ir), setup +6.4 and
++13.0 ps, hold +10.4 and +10.1 ps, power 114.6 and 928.8 mW, flat timing
++19.0 / +10.4 ps, skew 99.3 / 82.8 ps, the RTL X check and its negative as
+they must be: every figure equals the release run's, as the layouts are
+the same.
+
 CI
 --
 
