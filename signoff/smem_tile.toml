@@ -30,7 +30,7 @@ sdc = ["constraints/smem_tile/shift.sdc"]
 name = ["op_*"]
 modes = ["func"]
 input_ns = [0.0, 0.67]
-output_ns = [0.0, 0.72]
+output_ns = [-0.020, 0.72]
 
 [[timing.port]]
 name = ["desc_row_len*", "desc_row_count*", "desc_offset*"]
@@ -61,6 +61,12 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.60]
 output_ns = [-0.015, 0.60]
+
+[[timing.port]]
+name = ["op_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [-0.020, 6.0]
 
 [[timing.port]]
 name = ["*"]

@@ -48,7 +48,7 @@ set operand_outputs [get_ports {op_rd*_rsp_* op_sem_full* op_ready}]
 set_input_delay {*}$outside -max $operand_budget $operand_inputs
 set_input_delay {*}$outside -min 0 $operand_inputs
 set_output_delay {*}$outside -max $operand_output_budget $operand_outputs
-set_output_delay {*}$outside -min 0 $operand_outputs
+set_output_delay {*}$outside -min -20 $operand_outputs
 
 # forwarded clock
 # clk_mac must leave within 30 ps of the mean arrival, like the operand

@@ -44,5 +44,7 @@ set outputs [get_ports {op_rd*_rsp_* op_sem_full* op_ready desc_ready_* desc_tak
 set_input_delay {*}$outside -max $shift_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $shift_budget $outputs
-# As in functional mode, the outputs must hold 15 ps past the mean arrival.
+# As in functional mode, the outputs must hold 15 ps past the mean arrival,
+# and the operand outputs 20 ps.
 set_output_delay {*}$outside -min -15 $outputs
+set_output_delay {*}$outside -min -20 [get_ports {op_rd*_rsp_* op_sem_full* op_ready}]

@@ -99,8 +99,9 @@ proc repair_hold {margin} {
 # Their port buffers keep their size, and their paths get plain buffers
 # only, in a second pass over every endpoint: a delay cell there costs two
 # to three times at the slow corner what it buys at the fast one. Without
-# a margin of their own they are left to a later stage.
-proc repair_hold_ports {margin ports {port_margin ""}} {
+# a margin of their own they are left to a later stage, and so are paths to
+# the outputs in later, in both passes.
+proc repair_hold_ports {margin ports {port_margin ""} {later {}}} {
   set buffers {}
   foreach port $ports {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
@@ -124,7 +125,13 @@ proc repair_hold_ports {margin ports {port_margin ""}} {
     unset_path_exceptions -hold -to $outputs
   }
   if {$port_margin ne ""} {
+    if {[llength $later]} {
+      set_false_path -hold -to $later
+    }
     repair_timing -hold -hold_margin $port_margin
+    if {[llength $later]} {
+      unset_path_exceptions -hold -to $later
+    }
   }
   unset_dont_touch $buffers
 }

@@ -210,7 +210,7 @@ scan_write_list $build/scan_chains.tsv $chain_rows
 # repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_hold_ports $hold_margin [get_ports $port_pins] $port_hold_margin
+repair_hold_ports $hold_margin [get_ports $port_pins] $port_hold_margin [get_ports $operand_outputs]
 detailed_placement
 global_connect
 

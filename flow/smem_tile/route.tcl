@@ -17,7 +17,9 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/route_glo
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set_false_path -hold -to [get_ports $operand_outputs]
 repair_hold $hold_margin
+unset_path_exceptions -hold -to [get_ports $operand_outputs]
 detailed_placement
 global_route -end_incremental
 global_connect
