@@ -87,6 +87,14 @@ read_spef -corner fast $build/final.spef
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
+
+# The tile pins take their budgets at the slow corner through setup repair
+# and the hold passes below, which keep setup, so that the top's side of
+# each pin stays within the tile's budget (flow/titania_smem/tile_budgets.tcl).
+source flow/titania_smem/tile_budgets.tcl
+set budget_pins [assign_tile_budgets $tile_master [get_property [get_clocks clk_core] period] \
+  $::env(FLOW_TILE_BUDGETS) $::env(FLOW_TILE_REFERENCE)]
+puts "tile pins timed by their budgets: $budget_pins"
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_hold_ports $hold_margin [get_ports $operand_ports] $hold_margin
 
@@ -114,6 +122,26 @@ set others [objects_except [concat [all_registers -data_pins] [all_outputs] $til
 set_false_path -hold -to $others
 repair_timing -hold -hold_margin $tile_input_hold_margin
 unset_path_exceptions -hold -to $others
+
+# North inputs with setup to spare take a larger margin in a pass of their
+# own. These are the placements next to the middle, where the spine's
+# registers fire first and 40 ps against the view still left the data a
+# few ps ahead of the tile's budget; the far tiles keep the smaller margin.
+set roomy_pins [lmap pin $tile_north_pins {
+  if {[get_property $pin slack_max] < $tile_input_roomy_setup} continue
+  set pin
+}]
+puts "tile north inputs with $tile_input_roomy_setup ps of setup or more: [llength $roomy_pins]"
+if {[llength $roomy_pins]} {
+  set others [objects_except [concat [all_registers -data_pins] [all_outputs] $tile_pins] $roomy_pins]
+  set_false_path -hold -to $others
+  repair_timing -hold -hold_margin $tile_input_roomy_hold_margin
+  unset_path_exceptions -hold -to $others
+}
+set budget_setup [worst_slack -corner slow -max]
+sta::remove_delay_slew_annotations
+puts [format "setup with the tile pins at their budgets: %.1f ps; by the view: %.1f ps" $budget_setup \
+  [worst_slack -corner slow -max]]
 
 # scan inputs
 # Shift mode is never repaired by the flow, whose constraints hold scan_in

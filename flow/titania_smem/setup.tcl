@@ -116,6 +116,10 @@ set hold_margin 10
 # placements next to the middle, where the spine's registers fire first.
 # A larger margin pads the far tiles too, which have no hold to spare.
 set tile_input_hold_margin 40
+# North inputs whose setup slack at the slow corner is at least this take
+# the larger margin.
+set tile_input_roomy_setup 150
+set tile_input_roomy_hold_margin 55
 # The operand ports' buffers keep their size in hold repair, and their
 # paths get plain buffers. Sized up to delay cells, an input's buffer took
 # 76 ps at the slow corner and an output's 82 ps, out of the 40 ps that lie
