@@ -66,20 +66,26 @@ scan_enable_tree
 # ports that buffer_ports leaves
 # It takes rst_ref_n and the spine's scan inputs for constants, as the
 # functional constraints hold them, but they switch in the other mode.
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk_ref clk_noc clk_fab}} continue
-  set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
-  set bare [lmap iterm $loads {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-    set iterm
-  }]
-  if {![llength $bare]} continue
-  set tag [string map {[ _ ] {}} $name]
-  insert_buffer -buffer_cell $port_buffer -net $name -buffer_name ${tag}_port_buffer -net_name ${tag}_buffered
-  puts "port buffer added: $name"
+# Setup repair may also take out an input's port buffer, so the inputs are
+# looked at again after it.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $name in {clk_ref clk_noc clk_fab}} continue
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set bare [lmap iterm $loads {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+      set iterm
+    }]
+    if {![llength $bare]} continue
+    set tag [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell $::port_buffer -net $name -buffer_name ${tag}_port_buffer -net_name ${tag}_buffered
+    puts "port buffer added: $name"
+  }
 }
+buffer_bare_inputs
 detailed_placement
 global_connect
 
@@ -96,6 +102,7 @@ detailed_placement
 # nets as they are. A second pass on the legal placement sizes them.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+buffer_bare_inputs
 detailed_placement
 global_connect
 
