@@ -81,16 +81,24 @@ puts $balance [format "tile insertion %.1f ps (Liberty, %.1f to %.1f)" $tile_ins
 for {set round 1} {$round <= $tile_balance_rounds} {incr round} {
   set sum 0.0
   set count 0
+  set first inf
+  set last -inf
   foreach pin [all_registers -clock clk_core -clock_pins] {
     set inst [get_cells -of_objects $pin]
     if {[get_property $inst ref_name] eq $tile_master} continue
     if {[[[$block findInst [get_full_name $inst]] findITerm [get_property $pin lib_pin_name]] getNet] eq $root} continue
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set first [expr {min($first, $arrival)}]
+    set last [expr {max($last, $arrival)}]
     incr count
   }
-  set target [expr {$sum / $count - $tile_insertion}]
-  puts $balance [format "round %d: spine mean %.1f ps over %d registers, tile pin target %.1f ps" \
-    $round [expr {$sum / $count}] $count $target]
+  # The cluster's skew runs from the earliest to the latest register of both
+  # levels, so the middle of each tile's span (its Liberty's insertion) is
+  # set on the middle of the spine's span rather than on its mean.
+  set target [expr {($first + $last) / 2.0 - $tile_insertion}]
+  puts $balance [format "round %d: spine %.1f to %.1f ps (mean %.1f) over %d registers, tile pin target %.1f ps" \
+    $round $first $last [expr {$sum / $count}] $count $target]
   set added 0
   foreach tile $tiles {
     set arrival [get_property [get_pins $tile/clk_core] arrival_max_rise]
