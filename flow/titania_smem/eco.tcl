@@ -223,8 +223,10 @@ dict for {net pins} $clear_nets {
 # The hold buffers at the tile pins and the scan delay chains can leave
 # long wires behind small buffers, so slew and load are repaired once more,
 # with a margin, since the routed wires come out slower than the estimate.
+# At 10% sign-off still found the first delay buffer of a scan input's
+# chain at 325 ps against 320 ps, so the margin is 20%.
 unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 
 detailed_placement
