@@ -9,13 +9,12 @@ specified in :doc:`interface`, and the design in :doc:`plan`.
 
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
 whole sign-off runs end OPEN, with the static IR drop at the tiles left
-as a limit of the sign-off command's analysis (commit af5d8b5, run record
-*Closure at the outline goals*, and the release 1.0 run at commit 6a65d04,
-run record *Release 1.0: make signoff from a clean checkout*, with the
-same figures). The top's run against the
-release bars fails on that item. The Power section below gives the figures
-that stand in for it. The tile's one set of budgets also misses at some
-placements, as the Views section says.
+as a limit of the sign-off command's analysis (commit bcee83c, run record
+*Tile budgets at every placement*; the release 1.0 run at commit 6a65d04
+gave the same items). The top's run against the release bars fails on that
+item. The Power section below gives the figures that stand in for it. The
+tile's one set of budgets misses at one pin group of one placement, as the
+Views section says.
 
 Views
 -----
@@ -170,12 +169,14 @@ placements: 670 ps on the operand inputs and 720 ps on the operand outputs,
 600 ps on the north ports (500 ps on the descriptor's row and offset fields,
 560 ps on the status outputs, 610 ps on the request address and 570 ps on the
 request tag), with every north output held 15 ps past the mean clock
-arrival, and 6 ns in shift mode (the plan's section on timing budgets gives
-the reasons). Our per-placement budget check holds each of the eight
-placements on the top's layout to that set, and its reports go with the
-budgets. On the final layout it still finds the fill bus and the operand
-outputs outside their budgets at some placements, by up to 14.7 ps; the
-run record *Closure at the outline goals* gives the figures and causes.
+arrival and every operand output 20 ps, and 6 ns in shift mode (the plan's
+section on timing budgets gives the reasons). Our per-placement budget check
+holds each of the eight placements on the top's layout to that set, and its
+reports go with the budgets. On the layouts of commit bcee83c every tile
+pin is inside its budget at every placement but tile 3's request tag,
+42.6 ps past its setup budget; the others have 16.4 ps to spare at setup
+and 4.5 ps at hold (the operand outputs). The run record *Tile budgets at
+every placement* gives the figures.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off command for
 ``at_mean_arrival``, which counts a budget from the mean clock arrival at the
@@ -253,8 +254,8 @@ MAC array timing
 Each tile forwards the cluster clock on ``clk_mac_ti``, which leaves the south
 edge beside the tile's operand pins. Its edge at the pin is balanced to the
 mean clock arrival at the tile's operand registers, and each of those
-registers is clocked within 30 ps of that mean (20.5 ps in the tile's sign-off
-run at commit 35e8b4a, recorded in *Closure at the outline goals*). The MAC array must
+registers is clocked within 30 ps of that mean (20.9 ps in the tile's sign-off
+run at commit 62d34a2, recorded in *Tile budgets at every placement*). The MAC array must
 run its operand logic on this clock, launching requests and sampling
 responses on it. It must not take the cluster clock from anywhere else, and it
 has no other clock in common with the cluster. In scan mode ``clk_mac_ti``
@@ -350,8 +351,8 @@ outside it.
      - 2%
 
 On the workload at SS each tile draws 114.6 mW by its own sign-off run (commit
-35e8b4a, recorded in *Closure at the outline goals*), about 5 W/mm² over its
-outline, and the cluster 928.8 mW by the top's (commit af5d8b5). Both are
+62d34a2, recorded in *Tile budgets at every placement*), about 5 W/mm² over its
+outline, and the cluster 928.7 mW by the top's (commit bcee83c). Both are
 estimates that err high: sign-off counts each SRAM at the power its
 typical-only view states (2.89 mW) plus the 4 mW at full access that the
 limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL likewise at
@@ -468,8 +469,8 @@ are the spine's core, NoC, fabric and reference domains.
      - ``clk_ref``
      - 13
 
-The lengths are those of the layout at commit af5d8b5 (run record *Closure at
-the outline goals*), the same as at the first whole sign-off. The layout
+The lengths are those of the layout at commit bcee83c (run record *Tile
+budgets at every placement*), the same as at the first whole sign-off. The layout
 orders each chain by clock leaf after the tree is built, so the lengths can
 change with the layout, and the scan chain list handed over always matches it.
 

@@ -36,8 +36,8 @@ Levels and sizes
      - 8 ``smem_tile``, 1 ``cluster_pll``
 
 The specification estimates the cluster at about 216,000 cells, 128 SRAM
-macros and one PLL. As placed it has 255,216 cells, taps and fill aside
-(190,716 logic cells in sign-off's count over both levels).
+macros and one PLL. As placed it has 257,506 cells, taps and fill aside
+(190,709 logic cells in sign-off's count over both levels).
 Each level has a sign-off configuration in ``signoff/``, and both are
 checked in two modes, functional (``func``) and scan shift (``shift``).
 
@@ -548,8 +548,8 @@ the outside budget and the setup uncertainty.
 
 The MAC arrays spend most of the cycle fanning operands out, so they get 65% of
 it. One set of tile budgets serves all eight placements. The minimum delay
-is zero on every input and operand output, and the north outputs hold 15 ps
-past the mean arrival.
+is zero on every input, the north outputs hold 15 ps past the mean arrival
+and the operand outputs 20 ps, in both modes.
 
 We first gave the tile 630 ps on its operand ports, the 590 ps plus about
 40 ps for the strip buffer and its wire, and half the period on its north
@@ -565,15 +565,40 @@ see up to 610 ps at their north pins, while at the tiles next to the middle
 the spine's registers fire before the tile's. The north budgets are
 therefore 600 ps, except where the tile's own paths are longer (the
 descriptor's row and offset fields, the status outputs and the request
-address and tag), and the top pads its side of the north inputs with a
-40 ps hold margin against the tile's view, which reads some 35 ps more
-lenient than the budget there. A larger margin pads the far tiles as well,
-whose fill bus then misses its setup budget. The fill bus spans the widest
-window, from before the mean arrival at the tiles next to the middle to
-over 600 ps at the far ones, because one side stage of the return network
-drives four tiles, and one budget does not cover it at every placement. In shift mode the top's scan inputs and
-outputs pass delay chains on their way to the tiles, so the tile takes 6 ns
-of the 10 ns shift period outside.
+address and tag). The fill bus spans the widest window, from before the
+mean arrival at the tiles next to the middle to over 600 ps at the far
+ones, because one side stage of the return network drives four tiles.
+
+The top's ECO works to these budgets. Setup repair
+there times each tile pin by its budget rather than by the tile's view,
+which would let the top's side take whatever slack the tile's own paths
+leave: an output's clock-to-output arc and an input's setup check are set
+from the budget and the latency to the tile's reference register at the
+slow corner. Against its budgets the top first missed the request outputs
+by up to 28 ps behind a string of small buffers, where the view read 49 ps
+of slack. For hold the top pads its side of the north inputs with a 40 ps
+margin against the view, which reads some 35 ps more lenient than the
+budget at the tiles next to the middle, and with 55 ps where the pin has
+150 ps of setup or more at its budget, which brings the fill bus inside its
+hold budget there. A larger margin everywhere pads the far tiles as well,
+whose fill bus then misses its setup budget. The ECO's last slew repair,
+after the scan delay chains, still buffers long wires by the view, and on
+the layouts of commit bcee83c it left tile 3's request tag 42.6 ps past its
+budget; before it moved from a 10% to a 20% margin every pin met its budget.
+
+The operand outputs first held 0 ps past the mean arrival. Every placement
+came out 14 to 16 ps short: the top's hold requirement at those pins
+follows the forwarded clock, which leaves through ``clk_mac``, and the tile
+lets ``clk_mac`` run up to 30 ps after the mean arrival; the tile's view
+also times ``clk_mac`` and the outputs through its clock trunk under
+opposite derates, without the pessimism removal of a flat run. The outputs
+now hold 20 ps past the mean arrival. The tile repairs that hold only on
+extracted wires in its ECO: on the tree's and the global route's estimates
+the same budget took some 780 more hold buffers and put the tile over its
+utilization band.
+
+In shift mode the top's scan inputs and outputs pass delay chains on their
+way to the tiles, so the tile takes 6 ns of the 10 ns shift period outside.
 
 Hold repair spends more than it buys on the port paths. A hold buffer adds
 12 to 30 ps at the fast corner and two to three times as much at the slow

@@ -349,6 +349,56 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 
+   * - :doc:`budget_closure`
+     - tile
+     - ECO with operand outputs 15 ps past the mean and the fill bus 15 ps early, not committed
+     - 00eec93
+     - +2.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,147
+   * - :doc:`budget_closure`
+     - tile
+     - ECO, operand outputs 20 ps past the mean, their hold on extracted wires only
+     - dc4d98a
+     - +1.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 5,078
+   * - :doc:`budget_closure`
+     - tile
+     - sign-off, PASS
+     - 62d34a2
+     - +4.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,078
+   * - :doc:`budget_closure`
+     - top
+     - ECO on the new tile with the larger north-pin hold margin, setup by the view, not committed (request outputs 28.2 ps past their budget)
+     - dc4d98a
+     - +32.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,995
+   * - :doc:`budget_closure`
+     - top
+     - ECO with setup repaired against the tile's budgets, slew at a 20% margin
+     - bcee83c
+     - +12.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 5,111
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off
