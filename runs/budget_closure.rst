@@ -141,8 +141,12 @@ at 20% it put tile 3's request tag 42.6 ps past its budget:
    FAIL  placement budgets func slow: 1 groups outside their budgets, 0 pins not timed, worst -42.6 ps (rdreq_tag[*], u_tile3)
 
 A second setup repair with the tile pins at their budgets, after the slew
-repair, is the fix to try next. It was started on these layouts (not
-committed) and had not finished when this record was written.
+repair, is the fix to try next. Tried on these layouts and not committed,
+it read +15.0 ps with the pins at their budgets by the flow's timer, and
+``make top-placement-budgets`` then passed in both modes at both corners
+(setup +22.1 ps at tile 7's fill bus, hold +4.5 ps), flat timing passed
+(+14.0 ps and +10.6 ps) and the skew read 106.5 ps; its sign-off run had
+not finished when this record was written, so it is not taken.
 
 The check on the layouts
 ------------------------

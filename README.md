@@ -65,8 +65,10 @@ What stays open, as [signoff/pending](signoff/pending) lists it:
   takes the bars as ideal. `make top-ir` stands in (figures below).
 - The request tag of tile 3 against its budget, and the cluster clock
   skew, above. A second setup repair with the tile pins at their budgets
-  after the ECO's slew repair is the next step for the first; it was
-  started and had not finished when this landed.
+  after the ECO's slew repair is the next step for the first: tried and not
+  committed, it met every budget at every placement, but its sign-off run
+  had not finished when this landed
+  ([runs/budget_closure.rst](runs/budget_closure.rst)).
 
 Margins that are thin: the tile's setup at SS is +4.3 ps, and the operand
 outputs' hold at their budget +4.5 ps at the worst placement.
