@@ -229,6 +229,16 @@ unset_case_analysis [get_ports {scan_en scan_mode scan_in*}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode scan_in*}]
 
+# The slew repair buffers without regard to the tile budgets: after it,
+# tile 3's request tag came out 42.6 ps past its budget at the slow corner.
+# Setup is repaired once more with every tile pin at its budget.
+assign_tile_budgets $tile_master [get_property [get_clocks clk_core] period] \
+  $::env(FLOW_TILE_BUDGETS) $::env(FLOW_TILE_REFERENCE)
+repair_timing -setup -setup_margin $eco_setup_margin
+puts [format "setup with the tile pins at their budgets after the slew repair: %.1f ps" \
+  [worst_slack -corner slow -max]]
+sta::remove_delay_slew_annotations
+
 detailed_placement
 check_placement -verbose
 
