@@ -63,11 +63,13 @@ proc tile_latency_at {table slew} {
 }
 
 # Assign the budgets to every judged pin of every tile instance at the slow
-# corner; returns the number of pins assigned.
+# corner; returns the number of pins assigned. Every pin and latency is read
+# before the first value is assigned, since a query after an assignment
+# makes the timer search again (ten minutes a call on the top).
 proc assign_tile_budgets {master period budget_file reference_file} {
   set rows [tile_budget_rows $budget_file]
   lassign [tile_reference $reference_file] uncertainty table
-  set count 0
+  set assignments {}
   foreach tile [get_cells -filter "ref_name == $master" *] {
     set clock_pin [get_pins [get_full_name $tile]/clk_core]
     set latency [tile_latency_at $table [get_property $clock_pin slew_max_rise]]
@@ -80,14 +82,18 @@ proc assign_tile_budgets {master period budget_file reference_file} {
       set direction [get_property $pin direction]
       set budget [tile_budget $rows func $name $direction]
       if {$direction eq "input"} {
-        set_assigned_check -setup -corner slow -from $clock_pin -to $pin \
-          [expr {$period - $uncertainty - $latency - $budget}]
+        lappend assignments check $clock_pin $pin [expr {$period - $uncertainty - $latency - $budget}]
       } else {
-        set_assigned_delay -cell -max -corner slow -from $clock_pin -to $pin \
-          [expr {$period + $latency - $uncertainty - $budget}]
+        lappend assignments delay $clock_pin $pin [expr {$period + $latency - $uncertainty - $budget}]
       }
-      incr count
     }
   }
-  return $count
+  foreach {kind clock_pin pin value} $assignments {
+    if {$kind eq "check"} {
+      set_assigned_check -setup -corner slow -from $clock_pin -to $pin $value
+    } else {
+      set_assigned_delay -cell -max -corner slow -from $clock_pin -to $pin $value
+    }
+  }
+  return [expr {[llength $assignments] / 4}]
 }
