@@ -94,7 +94,7 @@ $(TOP_BUILD)/4_place.def $(TOP_BUILD)/4_place.v: $(TOP_BUILD)/4_place.odb
 
 # clock tree and repair at both corners
 $(TOP_BUILD)/5_cts.stamp: $(TOP_BUILD)/4_place.odb $(PLL_LIB_FF) FORCE
-	$(call stamp,$< flow/titania_smem/cts.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
+	$(call stamp,$< flow/titania_smem/cts.tcl flow/titania_smem/tile_clock.tcl flow/titania_smem/scan.tcl flow/scan/chains.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_FAST_LIBS),$(PLACE_ROUTE_VERSION))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/5_cts.stamp
 	$(call top_stage,flow/titania_smem/cts.tcl,5_cts) > /dev/null
@@ -120,7 +120,8 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 	@test -f $@
 
 # ECO on the routed database, with its own DEF, netlist and SPEF
-$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl flow/titania_smem/tile_budgets.tcl \
+$(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl flow/titania_smem/tile_clock.tcl \
+  flow/titania_smem/tile_budgets.tcl \
   $(TOP_LAYOUT_SDC) $(TOP_BUILD)/tile_budgets.csv $(TOP_BUILD)/tile_reference.txt
 	FLOW_TILE_BUDGETS=$(TOP_BUILD)/tile_budgets.csv FLOW_TILE_REFERENCE=$(TOP_BUILD)/tile_reference.txt \
 	  $(call top_stage,flow/titania_smem/eco.tcl,7_eco) > /dev/null

@@ -1,6 +1,7 @@
 # titania_smem clock tree, then repair at the slow and fast corners
 
 source flow/titania_smem/setup.tcl
+source flow/titania_smem/tile_clock.tcl
 open_corners $build/4_place.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -60,17 +61,12 @@ check_top_constrained
 # registers, the midpoint of the earliest and latest clock paths that its
 # Liberty gives. The tree builder leaves some tiles up to 100 ps earlier
 # than that, so delay buffers go in front of those tiles' clock pins, one
-# a round until each tile is within half a buffer of its target.
+# a round until each tile is within half a buffer of its target. A buffer
+# adds more than the step it is chosen by (tile 3 went from 18.2 ps early
+# to 30.2 ps late), so one that leaves its tile further from the target
+# than before is taken out again in the next round, and that tile is done.
 estimate_parasitics -placement
-set tile_liberty [open [lindex [lsearch -all -inline $::env(FLOW_LIBS) *$tile_master*] 0]]
-set tile_text [read $tile_liberty]
-close $tile_liberty
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([\d.]+)} $kind]
-  if {![regexp $pattern $tile_text -> insertion_$kind]} {
-    fail_stage "the tile's Liberty has no ${kind}_clock_tree_path"
-  }
-}
+lassign [tile_liberty_insertion $tile_master] insertion_min insertion_max
 set tile_insertion [expr {($insertion_min + $insertion_max) / 2.0}]
 set tiles [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
@@ -78,32 +74,35 @@ set tiles [lsort [lmap inst [$block getInsts] {
 }]]
 set balance [open $reports/cts_tile_pins.rpt w]
 puts $balance [format "tile insertion %.1f ps (Liberty, %.1f to %.1f)" $tile_insertion $insertion_min $insertion_max]
+set balance_before [dict create]
+set balance_done [dict create]
 for {set round 1} {$round <= $tile_balance_rounds} {incr round} {
-  set sum 0.0
-  set count 0
-  set first inf
-  set last -inf
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set inst [get_cells -of_objects $pin]
-    if {[get_property $inst ref_name] eq $tile_master} continue
-    if {[[[$block findInst [get_full_name $inst]] findITerm [get_property $pin lib_pin_name]] getNet] eq $root} continue
-    set arrival [get_property $pin arrival_max_rise]
-    set sum [expr {$sum + $arrival}]
-    set first [expr {min($first, $arrival)}]
-    set last [expr {max($last, $arrival)}]
-    incr count
-  }
+  lassign [spine_clock_span $block $tile_master $root] first last mean count
   # The cluster's skew runs from the earliest to the latest register of both
   # levels, so the middle of each tile's span (its Liberty's insertion) is
   # set on the middle of the spine's span rather than on its mean.
   set target [expr {($first + $last) / 2.0 - $tile_insertion}]
   puts $balance [format "round %d: spine %.1f to %.1f ps (mean %.1f) over %d registers, tile pin target %.1f ps" \
-    $round $first $last [expr {$sum / $count}] $count $target]
+    $round $first $last $mean $count $target]
   set added 0
+  set removed 0
   foreach tile $tiles {
     set arrival [get_property [get_pins $tile/clk_core] arrival_max_rise]
     set buffer ""
-    if {$target - $arrival > $tile_balance_step / 2} {
+    if {[dict exists $balance_before $tile]} {
+      set before [dict get $balance_before $tile]
+      dict unset balance_before $tile
+      if {abs($arrival - $target) > abs($before)} {
+        remove_clock_delay [tile_clock_delay $block $tile]
+        dict set balance_done $tile 1
+        puts $balance [format "  %-8s pin %7.1f ps, %+6.1f ps from target, %+.1f ps before its last buffer: buffer taken out" \
+          $tile $arrival [expr {$arrival - $target}] $before]
+        incr removed
+        continue
+      }
+    }
+    if {![dict exists $balance_done $tile] && $target - $arrival > $tile_balance_step / 2} {
+      dict set balance_before $tile [expr {$arrival - $target}]
       set box [[[$block findInst $tile] findITerm clk_core] getBBox]
       set x [expr {double([$box xMin] + [$box xMax]) / 2 / [$block getDbUnitsPerMicron]}]
       set y [expr {double([[[$block findInst $tile] getBBox] yMax]) / [$block getDbUnitsPerMicron] + 1.0}]
@@ -114,7 +113,7 @@ for {set round 1} {$round <= $tile_balance_rounds} {incr round} {
     }
     puts $balance [format "  %-8s pin %7.1f ps, %+6.1f ps from target %s" $tile $arrival [expr {$arrival - $target}] $buffer]
   }
-  if {!$added} break
+  if {!$added && !$removed} break
   detailed_placement
   estimate_parasitics -placement
 }

@@ -2,6 +2,7 @@
 # after routing, mended on extracted parasitics and routed again
 
 source flow/titania_smem/setup.tcl
+source flow/titania_smem/tile_clock.tcl
 open_corners $build/6_route.odb
 set_propagated_clock [all_clocks]
 
@@ -49,32 +50,61 @@ set pins_before [net_pins]
 global_route -start_incremental
 
 # tile clock pins on extracted wires
-# The tree stage balanced the tiles' clock pins on estimated wires, one
-# delay buffer a step. A tile whose pin now comes out more than half a step
-# later than the tiles' mean loses the delay buffer next to its pin.
-set tile_arrivals {}
-foreach inst [$block getInsts] {
+# The tree stage set each tile's pin its Liberty insertion ahead of the
+# middle of the spine's span on estimated wires. On extracted wires the
+# tiles came out late against it, and the cluster's skew failed by the
+# tiles' last registers, so each tile's target is taken again from the
+# spine's span here, and the delay buffers next to a late tile's pin are
+# taken out, as many as bring it nearest its target. The buffer at the pin
+# drives its wire and adds about 50 ps, the ones ahead of it about 33, so
+# they are taken from the far end of the chain, and the pin keeps its
+# driver.
+lassign [tile_liberty_insertion $tile_master] insertion_min insertion_max
+set tile_insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+set root [[[$block findInst $test_clock_mux] findITerm Y] getNet]
+lassign [spine_clock_span $block $tile_master $root] first last mean count
+set target [expr {($first + $last) / 2.0 - $tile_insertion}]
+set balance [open $reports/eco_tile_pins.rpt w]
+puts $balance [format "spine %.1f to %.1f ps (mean %.1f) over %d registers, tile insertion %.1f ps, tile pin target %.1f ps" \
+  $first $last $mean $count $tile_insertion $target]
+# the tiles are listed first, since the loop takes buffers out
+set tiles [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
-  dict set tile_arrivals [$inst getName] [get_property [get_pins [$inst getName]/clk_core] arrival_max_rise]
-}
-set tile_mean [expr {[tcl::mathop::+ {*}[dict values $tile_arrivals]] / [dict size $tile_arrivals]}]
-dict for {tile arrival} $tile_arrivals {
-  if {$arrival - $tile_mean <= $tile_balance_step / 2} continue
-  set pin [[$block findInst $tile] findITerm clk_core]
-  set delay ""
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ${tile}_clock_delay* [[$iterm getInst] getName]]} {
-      set delay [$iterm getInst]
+  $inst getName
+}]]
+foreach tile $tiles {
+  set error [expr {[get_property [get_pins $tile/clk_core] arrival_max_rise] - $target}]
+  # the chain of delay buffers from the pin's own, each with its delay
+  set chain {}
+  set delays {}
+  set delay [tile_clock_delay $block $tile]
+  while {$delay ne ""} {
+    set name [$delay getName]
+    lappend chain $delay
+    lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set delay ""
+    foreach iterm [[[[lindex $chain end] findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ${tile}_clock_delay* [[$iterm getInst] getName]]} {
+        set delay [$iterm getInst]
+      }
     }
   }
-  if {$delay eq ""} continue
-  set input [[$delay findITerm A] getNet]
-  set output [$pin getNet]
-  $pin connect $input
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
-  puts [format "tile clock: %s %.1f ps after the tiles' mean, one delay buffer taken out" $tile [expr {$arrival - $tile_mean}]]
+  set chain [lreverse $chain]
+  set delays [lreverse $delays]
+  set take 0
+  set left $error
+  foreach step $delays {
+    if {abs($left - $step) >= abs($left)} break
+    set left [expr {$left - $step}]
+    incr take
+  }
+  puts $balance [format "  %-8s pin %+6.1f ps from target, delay buffers %d (%s ps from the far end), %d taken out, %+6.1f ps expected" \
+    $tile $error [llength $chain] [join [lmap step $delays {format %.1f $step}] /] $take $left]
+  foreach delay [lrange $chain 0 [expr {$take - 1}]] {
+    remove_clock_delay $delay
+  }
 }
+close $balance
 estimate_parasitics -placement
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
