@@ -122,8 +122,9 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD
 # ECO on the routed database, with its own DEF, netlist and SPEF
 $(TOP_BUILD)/7_eco.odb: $(TOP_BUILD)/6_route.odb flow/titania_smem/eco.tcl flow/titania_smem/tile_clock.tcl \
   flow/titania_smem/tile_budgets.tcl \
-  $(TOP_LAYOUT_SDC) $(TOP_BUILD)/tile_budgets.csv $(TOP_BUILD)/tile_reference.txt
+  $(TOP_LAYOUT_SDC) $(TOP_BUILD)/tile_budgets.csv $(TOP_BUILD)/tile_reference.txt $(TOP_BUILD)/tile_reference_fast.txt
 	FLOW_TILE_BUDGETS=$(TOP_BUILD)/tile_budgets.csv FLOW_TILE_REFERENCE=$(TOP_BUILD)/tile_reference.txt \
+	  FLOW_TILE_REFERENCE_FAST=$(TOP_BUILD)/tile_reference_fast.txt \
 	  $(call top_stage,flow/titania_smem/eco.tcl,7_eco) > /dev/null
 
 # The tile's budgets and the latency to its reference register at the slow
@@ -132,13 +133,23 @@ $(TOP_BUILD)/tile_budgets.csv: signoff/smem_tile.toml scripts/budget_set.py
 	@mkdir -p $(@D)
 	python3 scripts/budget_set.py $< > $@.new && mv $@.new $@
 
-$(TOP_BUILD)/tile_reference.txt: $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/final.spef scripts/budget_reference.tcl \
+TILE_REFERENCE_INPUTS := $(TILE_BUILD)/7_eco.odb $(TILE_BUILD)/final.spef scripts/budget_reference.tcl \
   constraints/smem_tile/func.sdc
+# $(1): the tile's libraries of the corner
+define tile_reference
 	@mkdir -p $(TOP_BUILD)/logs
-	@PLACEMENT_DB=$(TILE_BUILD)/7_eco.odb PLACEMENT_SPEF=$(TILE_BUILD)/final.spef PLACEMENT_LIBS="$(TILE_LIBS)" \
+	@PLACEMENT_DB=$(TILE_BUILD)/7_eco.odb PLACEMENT_SPEF=$(TILE_BUILD)/final.spef PLACEMENT_LIBS="$(1)" \
 	  PLACEMENT_SDC=constraints/smem_tile/func.sdc PLACEMENT_OUT=$@ \
-	  $(call place_route,scripts/budget_reference.tcl,$(TOP_BUILD)/logs/tile_reference.log) > /dev/null 2>&1 \
-	  || { grep -E '^(Error|\[ERROR)' $(TOP_BUILD)/logs/tile_reference.log | tail -n 5; exit 1; }
+	  $(call place_route,scripts/budget_reference.tcl,$(TOP_BUILD)/logs/$(notdir $(basename $@)).log) > /dev/null 2>&1 \
+	  || { grep -E '^(Error|\[ERROR)' $(TOP_BUILD)/logs/$(notdir $(basename $@)).log | tail -n 5; exit 1; }
+endef
+
+$(TOP_BUILD)/tile_reference.txt: $(TILE_REFERENCE_INPUTS)
+	$(call tile_reference,$(TILE_LIBS))
+
+# the same at the fast corner, for the hold repair at the tile inputs
+$(TOP_BUILD)/tile_reference_fast.txt: $(TILE_REFERENCE_INPUTS)
+	$(call tile_reference,$(TILE_FF_LIBS))
 
 $(TOP_BUILD)/7_eco.def $(TOP_BUILD)/7_eco.v $(TOP_BUILD)/7_eco.spef: $(TOP_BUILD)/7_eco.odb
 	@test -f $@

@@ -168,6 +168,23 @@ if {[llength $roomy_pins]} {
   repair_timing -hold -hold_margin $tile_input_roomy_hold_margin
   unset_path_exceptions -hold -to $others
 }
+# The view's margins stand for the tile's hold budgets only roughly: with
+# the tile clocks balanced on extracted wires, tile 4 lost a delay buffer
+# and its fill bus came out 2.3 ps ahead of its hold budget. A last pass
+# holds every
+# tile input to its budget itself, with the top's hold uncertainty and a
+# margin on top: with the uncertainty alone (8 ps at the flow's estimate),
+# the fill bus at tile 4 came out of routing and extraction 1.5 ps inside
+# its budget.
+set tile_input_budget_hold_margin 8
+set hold_budget_pins [assign_tile_hold_budgets $tile_master $::env(FLOW_TILE_BUDGETS) \
+  $::env(FLOW_TILE_REFERENCE_FAST)]
+puts "tile inputs held by their budgets: $hold_budget_pins"
+set others [objects_except [concat [all_registers -data_pins] [all_outputs] $tile_pins] $tile_pins]
+set_false_path -hold -to $others
+repair_timing -hold -hold_margin $tile_input_budget_hold_margin
+unset_path_exceptions -hold -to $others
+puts [format "hold with the tile inputs at their budgets: %.1f ps" [worst_slack -corner fast -min]]
 set budget_setup [worst_slack -corner slow -max]
 sta::remove_delay_slew_annotations
 puts [format "setup with the tile pins at their budgets: %.1f ps; by the view: %.1f ps" $budget_setup \
