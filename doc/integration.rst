@@ -9,12 +9,12 @@ specified in :doc:`interface`, and the design in :doc:`plan`.
 
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
 whole sign-off runs end OPEN, with the static IR drop at the tiles left
-as a limit of the sign-off command's analysis (commit bcee83c, run record
-*Tile budgets at every placement*; the release 1.0 run at commit 6a65d04
-gave the same items). The top's run against the release bars fails on that
+as a limit of the sign-off command's analysis and nothing else open
+(commit c5a2fa9, run record *Tile clocks against the spine, and hold at the budgets*; the release 1.0 run at commit 6a65d04 gave
+the same items). The top's run against the release bars fails on that
 item. The Power section below gives the figures that stand in for it. The
-tile's one set of budgets misses at one pin group of one placement, as the
-Views section says.
+tile's one set of budgets holds at all eight placements, as the Views
+section says.
 
 Views
 -----
@@ -172,11 +172,10 @@ request tag), with every north output held 15 ps past the mean clock
 arrival and every operand output 20 ps, and 6 ns in shift mode (the plan's
 section on timing budgets gives the reasons). Our per-placement budget check
 holds each of the eight placements on the top's layout to that set, and its
-reports go with the budgets. On the layouts of commit bcee83c every tile
-pin is inside its budget at every placement but tile 3's request tag,
-42.6 ps past its setup budget; the others have 16.4 ps to spare at setup
-and 4.5 ps at hold (the operand outputs). The run record *Tile budgets at
-every placement* gives the figures.
+reports go with the budgets. On the layouts of commit c5a2fa9 every tile
+pin is inside its budget at every placement, with 15.0 ps to spare at setup
+(the operand request address of tile 3) and 4.5 ps at hold (the operand
+outputs of tile 3). The run record *Tile clocks against the spine, and hold at the budgets* gives the figures.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off command for
 ``at_mean_arrival``, which counts a budget from the mean clock arrival at the
@@ -255,7 +254,7 @@ Each tile forwards the cluster clock on ``clk_mac_ti``, which leaves the south
 edge beside the tile's operand pins. Its edge at the pin is balanced to the
 mean clock arrival at the tile's operand registers, and each of those
 registers is clocked within 30 ps of that mean (20.9 ps in the tile's sign-off
-run at commit 62d34a2, recorded in *Tile budgets at every placement*). The MAC array must
+run at commit c5a2fa9, recorded in *Tile clocks against the spine, and hold at the budgets*). The MAC array must
 run its operand logic on this clock, launching requests and sampling
 responses on it. It must not take the cluster clock from anywhere else, and it
 has no other clock in common with the cluster. In scan mode ``clk_mac_ti``
@@ -350,9 +349,9 @@ outside it.
      - 2%
      - 2%
 
-On the workload at SS each tile draws 114.6 mW by its own sign-off run (commit
-62d34a2, recorded in *Tile budgets at every placement*), about 5 W/mm² over its
-outline, and the cluster 928.7 mW by the top's (commit bcee83c). Both are
+On the workload at SS each tile draws 114.6 mW by its own sign-off run, about
+5 W/mm² over its outline, and the cluster 929.2 mW by the top's (both at
+commit c5a2fa9, recorded in *Tile clocks against the spine, and hold at the budgets*). Both are
 estimates that err high: sign-off counts each SRAM at the power its
 typical-only view states (2.89 mW) plus the 4 mW at full access that the
 limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL likewise at
@@ -375,11 +374,11 @@ top-ir`` stands in for it, with the reports of both runs:
      - tiles at their pins (M6 ideal)
      - total at the tiles with the tile's own drop and the pin-bar bound
    * - ``VDD``
-     - 1.575%
+     - 1.559%
      - 0.314%
      - 1.37%
    * - ``VSS``
-     - 1.884%
+     - 1.872%
      - 0.228%
      - 1.25%
 
@@ -469,8 +468,8 @@ are the spine's core, NoC, fabric and reference domains.
      - ``clk_ref``
      - 13
 
-The lengths are those of the layout at commit bcee83c (run record *Tile
-budgets at every placement*), the same as at the first whole sign-off. The layout
+The lengths are those of the layout at commit c5a2fa9 (run record
+*Tile clocks against the spine, and hold at the budgets*), the same as at the first whole sign-off. The layout
 orders each chain by clock leaf after the tree is built, so the lengths can
 change with the layout, and the scan chain list handed over always matches it.
 

@@ -36,7 +36,7 @@ Levels and sizes
      - 8 ``smem_tile``, 1 ``cluster_pll``
 
 The specification estimates the cluster at about 216,000 cells, 128 SRAM
-macros and one PLL. As placed it has 257,506 cells, taps and fill aside
+macros and one PLL. As placed it has 256,523 cells, taps and fill aside
 (190,709 logic cells in sign-off's count over both levels).
 Each level has a sign-off configuration in ``signoff/``, and both are
 checked in two modes, functional (``func``) and scan shift (``shift``).
@@ -444,7 +444,12 @@ wrapper, selects ``clk_ref`` while ``scan_mode`` is high. From the mux the
 cluster clock runs into a balanced tree with one leaf at each tile's
 ``clk_core`` pin, in the middle of its north edge. The eight tiles are one
 layout, so their insertion delays match, and the top tree balances its leaves
-against that insertion. Cluster clock skew is held to 100 ps across both levels.
+against that insertion: each tile's pin is clocked the tile's Liberty
+insertion (the midpoint of its earliest and latest clock paths) ahead of the
+middle of the spine's span of register arrivals, by delay buffers in front
+of the pin, kept only where they bring it nearer; the ECO takes that target
+again on extracted wires and takes out the buffers of tiles that came out
+late. Cluster clock skew is held to 100 ps across both levels.
 
 Each tile forwards the cluster clock to its MAC array on ``clk_mac``, which
 leaves the south edge beside the operand pins. The tile's operand registers are
@@ -579,12 +584,16 @@ by up to 28 ps behind a string of small buffers, where the view read 49 ps
 of slack. For hold the top pads its side of the north inputs with a 40 ps
 margin against the view, which reads some 35 ps more lenient than the
 budget at the tiles next to the middle, and with 55 ps where the pin has
-150 ps of setup or more at its budget, which brings the fill bus inside its
-hold budget there. A larger margin everywhere pads the far tiles as well,
-whose fill bus then misses its setup budget. The ECO's last slew repair,
-after the scan delay chains, still buffers long wires by the view, and on
-the layouts of commit bcee83c it left tile 3's request tag 42.6 ps past its
-budget; before it moved from a 10% to a 20% margin every pin met its budget.
+150 ps of setup or more at its budget. A larger margin everywhere pads the
+far tiles as well, whose fill bus then misses its setup budget. Those
+margins stand for the budgets only roughly (with the tiles' clocks
+rebalanced, tile 4's fill bus came out 2.3 ps ahead of its hold budget), so
+a last hold pass sets each tile input's hold check at the fast corner from
+its budget and the early latency to the reference register, with the top's
+hold uncertainty and 8 ps as margin. The ECO's last slew repair, after the
+scan delay chains, buffers long wires by the view, so setup is repaired
+once more at the budgets after it: on the layouts of commit bcee83c, without
+that, tile 3's request tag came out 42.6 ps past its budget.
 
 The operand outputs first held 0 ps past the mean arrival. Every placement
 came out 14 to 16 ps short: the top's hold requirement at those pins

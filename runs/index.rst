@@ -399,6 +399,36 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 5,111
+   * - :doc:`clock_balance`
+     - tile
+     - sign-off, PASS, at the same commit as the top's run
+     - c5a2fa9
+     - +4.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,078
+   * - :doc:`clock_balance`
+     - top
+     - ECO with the tiles' clocks set against the spine's span and their inputs held to the hold budgets
+     - c5a2fa9
+     - +36.5
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 5,157
+   * - :doc:`clock_balance`
+     - top
+     - sign-off, OPEN on the IR tool items alone (slack by sign-off)
+     - c5a2fa9
+     - +37.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 5,157
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

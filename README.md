@@ -21,30 +21,24 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 **Release 1.0 is commit 6a65d04** (tag `v1.0`), described in
 [runs/release.rst](runs/release.rst): tile SIGNOFF PASS, top SIGNOFF OPEN on
 its two IR tool items, and `make signoff` exiting 2 on the per-placement
-budget check. The figures below are from the layouts built after it
-([runs/budget_closure.rst](runs/budget_closure.rst)): the tile's operand
-outputs now hold 20 ps past the mean clock arrival, repaired on extracted
-wires only, and the top's ECO repairs setup against the tile's budgets at
-the tile pins.
+budget check. The figures below are from the layouts of commit c5a2fa9
+([runs/clock_balance.rst](runs/clock_balance.rst)), on which every own check
+passes: the top's tree and ECO now clock each tile against the spine's span
+of register arrivals, and the ECO repairs setup and hold at the tile pins
+against the tile's budgets.
 
 - The tile partition `smem_tile` is signed off: `signoff run
-  signoff/smem_tile.toml --record` at commit 62d34a2 (the tile's layout is
-  the same at bcee83c) gave SIGNOFF PASS, 28 checks with the outline goal.
+  signoff/smem_tile.toml --record` at commit c5a2fa9 gave SIGNOFF PASS, 28
+  checks with the outline goal.
 - The top level `titania_smem` is **not signed off**: its whole run after
-  the tile's, `signoff run signoff/titania_smem.toml --record` at commit
-  bcee83c, gave SIGNOFF OPEN, 28 checks passed (the outline goal, DRC, LVS,
+  the tile's, `signoff run signoff/titania_smem.toml --record` at the same
+  commit, gave SIGNOFF OPEN, 28 checks passed (the outline goal, DRC, LVS,
   electrical, slack, clocks and levels among them), with the static IR drop
-  at the tiles open as a tool item.
-- Two own checks fail, so `make signoff` exits non-zero. The tile's port
-  budgets hold at every placement but one pin group: tile 3's request tag
-  is 42.6 ps past its setup budget, put there by the ECO's last slew repair
-  (at the layouts of commit 62d34a2, before that repair's margin grew from
-  10% to 20%, every pin was inside its budget, but sign-off's electrical
-  check failed one pin by 5 ps). The cluster clock skew is 108.1 ps at SS
-  against 100 ps (90.4 ps at FF): on extracted wires the tiles' registers
-  come after the spine's mean, and tile 3's clock pin came out 30.2 ps
-  after its target at the tree with no delay buffer before it to take out.
-  The release layout read 99.3 ps.
+  at the tiles open as a tool item and nothing else open.
+- Every own check passes on those layouts (`make own-checks`, exit 0), each
+  negative failing as it must: the tile's one set of port budgets holds at
+  all eight placements (setup +15.0 ps, hold +4.5 ps), and the cluster
+  clock skew is 69.3 ps at SS against 100 ps.
 
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
@@ -62,16 +56,11 @@ What stays open, as [signoff/pending](signoff/pending) lists it:
   analysis: it draws each tile's whole load at one node at the tile's
   centre, so the tile's 182 mA runs along its thin M6 pin bars to that node,
   while the tile's cells draw it all along the bars and the tile's own run
-  takes the bars as ideal. `make top-ir` stands in (figures below).
-- The request tag of tile 3 against its budget, and the cluster clock
-  skew, above. A second setup repair with the tile pins at their budgets
-  after the ECO's slew repair is the next step for the first: tried and not
-  committed, it met every budget at every placement, but its sign-off run
-  had not finished when this landed
-  ([runs/budget_closure.rst](runs/budget_closure.rst)).
+  takes the bars as ideal. The run at commit c5a2fa9 (sign-off 1.6d) still
+  does, and reads as before. `make top-ir` stands in (figures below).
 
 Margins that are thin: the tile's setup at SS is +4.3 ps, and the operand
-outputs' hold at their budget +4.5 ps at the worst placement.
+outputs' hold at their budget +4.5 ps at the worst placement (tile 3).
 
 What the sign-off runs leave out, as their notes say:
 
@@ -117,37 +106,37 @@ the routed tile (`make tile-final`, scaled down), committed under
 
 Figures are from the run named in the last column; "own" marks the
 project's scripts, "sign-off" the `signoff` command. Sign-off's figures are
-from the whole runs with `--record` of the tile at commit 62d34a2 and of the
-top at commit bcee83c, on the layouts of commit bcee83c (the tile's is the
-same at both), and the own checks (`make own-checks`) and `make top-ir` ran
-on the same layouts ([runs/budget_closure.rst](runs/budget_closure.rst)). Figures that involve the SRAMs rest on their typical-only views
-and are estimates.
+from the whole runs with `--record` of the tile and then of the top, both at
+commit c5a2fa9, and the own checks (`make own-checks`) and `make top-ir` ran
+on the same layouts ([runs/clock_balance.rst](runs/clock_balance.rst)).
+Figures that involve the SRAMs rest on their typical-only views and are
+estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +4.3 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
-| cluster clock, flat across both levels | 909 ps | setup +12.9 ps (SS), hold +10.6 ps (FF), both modes | own flat timing |
-| all clocks at the top, with the tiles by their Liberty | met | setup +27.2 ps (SS), hold +10.2 ps (FF), both modes | sign-off, top |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +159.0 ps (AXI ports +103.8 ps), clk_fab +1,158.8 ps (AHB ports +437.0 ps), clk_ref +8,558.2 ps | own `make top-path-classes`, the layout tool's timer |
+| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +9.3 ps (FF), both modes | own flat timing |
+| all clocks at the top, with the tiles by their Liberty | met | setup +37.5 ps (SS), hold +9.2 ps (FF), both modes | sign-off, top |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +156.1 ps (AXI ports +105.7 ps), clk_fab +1,169.8 ps (AHB ports +448.5 ps), clk_ref +8,556.9 ps | own `make top-path-classes`, the layout tool's timer |
 | operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps port-register skew at 20.9 ps against 45 | sign-off |
-| one set of tile budgets for all eight placements | every tile pin within its budget | all but one pin group: setup -42.6 ps (rdreq_tag, tile 3), next +16.4 ps; hold +4.5 ps (operand outputs, tile 3), both modes | own `make top-placement-budgets` |
+| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +15.0 ps (op_rd1_req_addr, tile 3), hold +4.5 ps (operand outputs, tile 3), both modes | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 108.1 ps (SS, fails), 90.4 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
+| cluster clock skew across the hierarchy | 100 ps | 69.3 ps (SS), 63.9 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
 | partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
 | tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
 | top outline | at most 345,600 um² | 343,819 um², 1,294.11 x 265.68 um | sign-off goal, top |
-| SLVT share | at most 32% of cells | tile 5.0%, top 14.5% | own floorplan checks |
-| cluster power | about 0.6 W and the spine (plan estimate) | 928.7 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
+| SLVT share | at most 32% of cells | tile 5.0%, top 18.8% | own floorplan checks |
+| cluster power | about 0.6 W and the spine (plan estimate) | 929.2 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
 | static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
 | static IR drop, top cells | 2% | VDD 1.559%, VSS 1.872% | own `make top-ir` |
 | static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.44%, 0.23%, 0.59%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
 | static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
-| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +35.5 ps, lock synchronized | own PLL-region script |
+| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +31.5 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 21,907 logic cells; 27,917 placed | sign-off, tile; own floorplan check |
-| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,453 logic cells; 34,170 placed | sign-off, top; own floorplan check |
-| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`); 257,506 placed, 19.2% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
+| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,453 logic cells; 33,187 placed | sign-off, top; own floorplan check |
+| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`); 256,523 placed, 18.8% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
 | mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20); sign-off set aside 8 (tile) and 10 (top) by rule without proof and drew others | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
 | DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break; the SRAM and the PLL are black boxes taken as their LEF pins, and the top's LVS traces the tiles to their pins only) | sign-off |
