@@ -253,8 +253,11 @@ MAC array timing
 Each tile forwards the cluster clock on ``clk_mac_ti``, which leaves the south
 edge beside the tile's operand pins. Its edge at the pin is balanced to the
 mean clock arrival at the tile's operand registers, and each of those
-registers is clocked within 30 ps of that mean (20.9 ps in the tile's sign-off
-run at commit c5a2fa9, recorded in *Tile clocks against the spine, and hold at the budgets*). The MAC array must
+registers is clocked within 30 ps of that mean. The tile's sign-off run at
+commit c5a2fa9 (recorded in *Tile clocks against the spine, and hold at the
+budgets*) holds every port register of the tile, the operand registers among
+them, within 18.6 ps of the port registers' mean arrival in the functional
+mode. The MAC array must
 run its operand logic on this clock, launching requests and sampling
 responses on it. It must not take the cluster clock from anywhere else, and it
 has no other clock in common with the cluster. In scan mode ``clk_mac_ti``

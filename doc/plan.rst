@@ -652,7 +652,7 @@ hold.
    * - core for 48%, 5,036 / 0.48 + 11,236
      - about 21,730 um²
    * - core as built
-     - 149.53 x 145.26 um (21,721 um²)
+     - 149.53 x 145.26 um (21,720 um²)
    * - outline, with the core margins
      - 151.69 x 147.42 um (22,362 um², goal at most 22,400)
    * - utilization as sign-off counts it, macros included
@@ -762,10 +762,10 @@ At 3.5 W/mm² the top meets 2% only with dense bumps. The sign-off tool's
 notes on closing (section "asap7, at 20,000 cells and more") give 1.3% for a
 mesh at 1.6 W/mm² with each rail's bumps 50 um apart, fed at the 16 um pad
 areas. Drop between bumps grows with power density and with the square of the
-pitch, so 50 um bumps would give about 2.9% here, and 40 um gives about 1.8%.
+pitch, so 50 um bumps would give about 2.8% here, and 40 um gives about 1.8%.
 The measured 114.6 mW a tile (5.1 W/mm², high for the SRAM reason above)
 would give 2.7% at 40 um on the same estimate. The top's own analysis with
-the tiles' loads at their pins reads 1.575% (VDD) and 1.884% (VSS) at its
+the tiles' loads at their pins reads 1.559% (VDD) and 1.872% (VSS) at its
 cells, so the estimate is pessimistic for this mesh.
 VDD and VSS bumps therefore stand each on a pitch of 40 um or less, interleaved, fed at the pad area on wide M8 and M9 straps. The
 bump map is a committed part of the floorplan, and sign-off is fed only at

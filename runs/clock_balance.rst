@@ -52,8 +52,8 @@ Cause of the skew
 The tree stage (``build/titania_smem/reports/cts_tile_pins.rpt``) sets each
 tile's clock pin the tile's Liberty insertion (166.9 ps, the midpoint of 143.1
 and 190.6) ahead of the middle of the spine's span, adding a delay buffer in
-front of any tile more than half a step (17.5 ps) early. A buffer there adds
-43 to 48 ps, not 35:
+front of any tile more than half a step (17.5 ps) early. The first buffer there
+adds 41 to 48 ps, not 35:
 
 .. code-block:: text
 
@@ -88,8 +88,9 @@ Fix (commit 4833cc3, with the shared procedures in
      u_tile4  pin  +32.3 ps from target, delay buffers 1 (53.7 ps from the far end), 1 taken out,  -21.4 ps expected
      u_tile7  pin  +36.9 ps from target, delay buffers 4 (33.1/33.3/33.1/49.6 ps from the far end), 1 taken out,   +3.8 ps expected
 
-``make top-skew`` then read 69.3 ps at SS and 63.8 ps at FF, and the tiles'
-means landed within 11.6 ps of the spine's (flat, SS):
+On the layouts of commit c5a2fa9 ``make top-skew`` read 69.3 ps at SS and
+63.9 ps at FF, and the tiles' means landed within 11.6 ps of the spine's
+(flat, SS):
 
 .. code-block:: text
 
@@ -174,8 +175,8 @@ with ``--record``:
 
 * ``signoff run signoff/smem_tile.toml -j 6 --record``: SIGNOFF PASS, 28
   checks with the outline goal, the sixteen recorded figures equal to the
-  last run's (setup +4.3 ps at SS, hold +10.4 ps at FF, 114.6 mW, IR 0.468%
-  and 0.437%; ``runs/signoff.csv`` unchanged for the tile).
+  last run's (setup +4.3 ps at SS, hold +10.4 ps at FF, 114.6 mW;
+  ``runs/signoff.csv`` unchanged for the tile), and IR 0.468% and 0.437%.
 * ``signoff run signoff/titania_smem.toml -j 10 --record``: 03:04 to 03:55
   UTC, with the own checks beside it:
 
@@ -204,6 +205,13 @@ pins 0.314% and 0.228%; with the tile's own 0.468% and 0.437% and the plan's
 bound of 0.59% along the pin bars, 1.37% and 1.25% of the 3% a rail, all
 as on the layouts of commit bcee83c. The negative, at ten times the
 tiles' power, failed as it must (3.137% at the tiles' pins).
+
+The README, the plan, the integration notes and this record were then read
+in full against the reports of these runs. Eight figures that still came
+from earlier runs or were off by a rounding were corrected, among them the
+RTL check's 64 (not 65) compare points on random cycles, the tile's port
+registers within 18.6 ps of their mean in the functional mode (the 20.9 ps
+quoted before is the shift mode's), and the top's cell drop in the plan.
 
 Still open
 ----------

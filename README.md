@@ -82,7 +82,7 @@ What the sign-off runs leave out, as their notes say:
   read on the same parasitics as setup. Paths through the SRAM or the PLL
   rest on their typical-only views and are estimates.
 - Equivalence is proved with `scan_en` low only, and the scan outputs are
-  not compared. At the tile, 65 of 27,578 compare points of the RTL check
+  not compared. At the tile, 64 of 27,578 compare points of the RTL check
   (the semaphore counts among them) rest on 20,000 random cycles, not on a
   proof.
 - Crossings are checked for structure, and not in shift mode. Gray coding,
@@ -118,7 +118,7 @@ estimates.
 | cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +9.3 ps (FF), both modes | own flat timing |
 | all clocks at the top, with the tiles by their Liberty | met | setup +37.5 ps (SS), hold +9.2 ps (FF), both modes | sign-off, top |
 | NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +156.1 ps (AXI ports +105.7 ps), clk_fab +1,169.8 ps (AHB ports +448.5 ps), clk_ref +8,556.9 ps | own `make top-path-classes`, the layout tool's timer |
-| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps port-register skew at 20.9 ps against 45 | sign-off |
+| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps its port registers within 18.6 ps of their mean clock arrival against 45 ps in the functional mode (20.9 ps in shift, against 500 ps) | sign-off |
 | one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +15.0 ps (op_rd1_req_addr, tile 3), hold +4.5 ps (operand outputs, tile 3), both modes | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
@@ -130,7 +130,7 @@ estimates.
 | cluster power | about 0.6 W and the spine (plan estimate) | 929.2 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
 | static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
 | static IR drop, top cells | 2% | VDD 1.559%, VSS 1.872% | own `make top-ir` |
-| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.44%, 0.23%, 0.59%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
+| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.437%, 0.228%, 0.587%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
 | static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +31.5 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
