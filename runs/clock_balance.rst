@@ -194,6 +194,12 @@ with ``--record``:
   mutants 100% and 100%, coverage 100% and 100%, 15,453 logic cells
   (190,709 over both levels), 33,187 placed.
 
+A second draw of DRC windows on the same layouts, each in a run of its own
+(``--only drc --seed 2`` with its own ``--out``), found 0 markers beyond the
+stock rules at either level: 702 of the top's 3,510 windows in 2,934 s
+(454,518 markers in 16 stock rules not judged), 48 of the tile's 240 in
+358 s (22,532 in 10 stock rules). How far the draws overlap is not known.
+
 This sign-off (version 1.6d) still draws each tile's load at one node: its
 ``ir/VDD.voltage.csv`` holds one entry for ``u_tile6`` at the tile's
 centre, (1054.32, 79.20) on M1, and the two drop items read as before to the

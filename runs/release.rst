@@ -126,7 +126,7 @@ Release bars and another draw of DRC windows
              note: 463052 markers lie in 16 rules that stock blocks break too, and are not judged
 
 The same at commit 2621e4a
--------------------------
+--------------------------
 
 ``make signoff`` ran again in a fresh clone of commit 2621e4a (after the
 release, with the document fixes and the RTL X check among the own checks)
@@ -157,3 +157,29 @@ were missing from this build's views. ``make views-reports`` now copies them
 as well, and it was run once more on the release build from commit 8f5a8c6
 (it only copies): the MANIFEST now lists 38 files, the four per-placement
 reports among them.
+
+make signoff at commit 14720cd
+------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` ran in a fresh clone of commit 14720cd
+(the layouts of the record *Tile clocks against the spine, and hold at the
+budgets*, with its documents) with ``build/`` a link to a new, empty folder
+under ``/var/cache``: 04:52 to 06:41 UTC, 109 minutes, peak resident memory
+20.0 GB, beside a second DRC draw of the top for its first 25 minutes. It
+exited 0, the first whole ``make signoff`` to do so:
+
+.. code-block:: text
+
+   SIGNOFF PASS smem_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN titania_smem (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals that record's, since the flow rebuilt the same layouts:
+setup +4.3 and +37.5 ps, hold +10.4 and +9.2 ps, power 114.6 and
+929.2 mW, the record check within its tolerance at both levels, flat
+timing +31.3 / +9.3 ps, skew 69.3 / 63.9 ps, per-placement budgets +15.0 /
++4.5 ps, the PLL inputs' hold +31.5 ps, 256,523 cluster cells as placed,
+``make top-ir`` 1.559% and 1.872% at the top's cells. Every own check
+passed and every negative failed as it must. ``build/views/MANIFEST``
+lists 38 files, the tile PASS and the top OPEN on the GDS handed over. The
+top's run against the release bars was not made: with the IR tool items
+open it cannot pass them.

@@ -39,6 +39,9 @@ against the tile's budgets.
   negative failing as it must: the tile's one set of port budgets holds at
   all eight placements (setup +15.0 ps, hold +4.5 ps), and the cluster
   clock skew is 69.3 ps at SS against 100 ps.
+- `make signoff` from a fresh clone of commit 14720cd with an empty
+  `build/` rebuilt the same layouts and exited 0 (109 minutes, peak
+  20.0 GB; [runs/release.rst](runs/release.rst)).
 
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
@@ -67,8 +70,9 @@ What the sign-off runs leave out, as their notes say:
 - DRC is run on a fifth of each die's 10 um windows, drawn by the command
   (702 of 3,510 at the top, 48 of 240 at the tile), and markers in rules
   that the kit's stock blocks break too are not judged. A second draw of
-  each level on the release layouts (seed 2) found nothing beyond those
-  rules either; the overlap of the two draws is not known. The SRAM and the
+  each level with `--seed 2`, on the release layouts and again on those of
+  commit c5a2fa9, found nothing beyond those rules either; the overlap of
+  the two draws is not known. The SRAM and the
   PLL are black boxes there and in LVS, taken as their LEF pins.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins,
   and the top's LVS traces the tiles to their pins without looking inside.
