@@ -165,7 +165,8 @@ make signoff at commit 14720cd
 (the layouts of the record *Tile clocks against the spine, and hold at the
 budgets*, with its documents) with ``build/`` a link to a new, empty folder
 under ``/var/cache``: 04:52 to 06:41 UTC, 109 minutes, peak resident memory
-20.0 GB, beside a second DRC draw of the top for its first 25 minutes. It
+20.0 GB, beside the second DRC draws of the top (its first 25 minutes)
+and of the tile (6 minutes). It
 exited 0, the first whole ``make signoff`` to do so:
 
 .. code-block:: text
