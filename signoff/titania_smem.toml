@@ -2,6 +2,12 @@ include = "signoff/titania_smem.limits.toml"
 design = "designs/titania_smem.json"
 patience = 4
 
+# Release 1.1 cuts the spine from 110 to 75.6 um (doc/plan.rst, "Spine
+# depth"): a goal of the project's, tighter than the limit's 345,600 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 300000.0
+
 [files]
 synth = "build/titania_smem/1_synth.v"
 def = "build/titania_smem/8_final.def"

@@ -136,9 +136,11 @@ for {set index 1} {$index < $tile_count} {incr index} {
 }
 
 # spine regions
-# Registers that gather or fan out buses are held in regions of the spine.
-# Other cells may share them. Names are matched without the escapes that
-# the netlist's bracketed names carry.
+# The clock gates of the registers that gather or fan out buses are held in
+# regions of the spine; the registers follow their gate in the timing-driven
+# placement. Other cells may share the regions. Names are matched without
+# the escapes that the netlist's bracketed names carry, and each pattern
+# must name at least one clock gate.
 proc hold_in_region {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -148,25 +150,28 @@ proc hold_in_region {name box patterns} {
   foreach pattern $patterns {
     set found 0
     foreach inst [$block getInsts] {
-      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+      if {[string match $::clock_gate_masters [[$inst getMaster] getName]] &&
+          [string match $pattern [string map {\\ {}} [$inst getName]]]} {
         $group addInst $inst
         incr found
       }
     }
     if {!$found} {
-      fail_stage "no instance matches $pattern for the region $name"
+      fail_stage "no clock gate matches $pattern for the region $name"
     }
   }
+  lappend ::region_sizes $name [llength [$group getInsts]]
 }
+set region_sizes {}
 
 # The centre region lies south of the PLL halo, between tiles 3 and 4.
 set centre_x [expr {$margin + $core_width / 2}]
 hold_in_region spine_centre [list [expr {$centre_x - $spine_centre_width / 2}] $tile_top \
-  [expr {$centre_x + $spine_centre_width / 2}] [expr {$pll_y - $pll_halo}]] $spine_centre_cells
+  [expr {$centre_x + $spine_centre_width / 2}] [expr {$pll_y - $pll_halo}]] $spine_centre_gates
 
-# Each side's second return stage stands over the middle of its four tiles,
-# and its first stage halfway between that and the root, so that no stage
-# drives more than about 250 um of wire.
+# The gate of each side's second return stage stands over the middle of its
+# four tiles, and that of its first stage halfway between that and the root,
+# so that no stage drives more than about 250 um of wire.
 foreach {side tiles_served} {0 {0 1 2 3} 1 {4 5 6 7}} {
   set x_sum 0.0
   foreach index $tiles_served {
@@ -175,7 +180,7 @@ foreach {side tiles_served} {0 {0 1 2 3} 1 {4 5 6 7}} {
   set second_x [expr {$x_sum / [llength $tiles_served]}]
   set first_x [expr {($centre_x + $second_x) / 2}]
   foreach {stage x} [list first $first_x second $second_x] {
-    set patterns [list "u_return.g_side\\\[$side\\\].$stage*" "u_return.g_side\\\[$side\\\].u_${stage}_gate*"]
+    set patterns [list "u_return.g_side\\\[$side\\\].u_${stage}_gate*"]
     hold_in_region return_${stage}_$side [list [expr {$x - $return_stage_width / 2}] $tile_top \
       [expr {$x + $return_stage_width / 2}] $core_top] $patterns
   }
@@ -272,6 +277,9 @@ puts $report [format "channel                 %8.3f um" $channel]
 puts $report [format "strip, spine            %8.3f, %.3f um" $strip [expr {$core_top - $tile_top}]]
 puts $report [format "PLL at                  %8.3f %.3f um" $pll_x $pll_y]
 puts $report [format "south ports on tiles    %8d" $ports_placed]
+foreach {name size} $region_sizes {
+  puts $report [format "%-23s %8d clock gates" "region $name" $size]
+}
 close $report
 puts [exec cat $reports/floorplan.rpt]
 

@@ -34,33 +34,33 @@ set tile_supply_layer M6
 # outline
 # Tiles stand in one row, flush with the core's west and east edges, with
 # 10.8 um channels (12 um at most). Under them a 5.94 um strip (22 rows)
-# holds the operand port buffers. Over them the spine is 110 um deep.
+# holds the operand port buffers. Over them the spine is 75.6 um deep: the
+# PLL and the band under it that carries the wires past the PLL and holds
+# the centre region (doc/plan.rst, "Spine depth").
 set channel 10.8
 set max_channel 12.0
 set strip 5.94
-set spine 110.0
+set spine 75.6
 set margin 1.08
 
 # PLL keep-out: no cell within 10 um, no signal wire over it
 set pll_halo 10.0
 
-# Registers that gather the buses, placed just south of the PLL halo
-# between tiles 3 and 4, so that every bus runs outwards from there: the AXI
-# FIFOs, the arbiter's grant and the multicast join, the return root, the
-# tiles' descriptor ready flags, which the descriptor root selects among,
-# and the lock register, from which the core reset fans out to the tiles.
-# The request registers of u_requests stay out, since they sit by the tiles.
-set spine_centre_cells {
-  u_ar_fifo.* u_r_fifo.*
-  u_requests.grant_q* u_requests.mc_grant_q* u_requests.mc_addr_q* u_requests.ar_room_q*
-  u_return.root* u_return.u_root_gate*
-  u_descriptors.ready_uni_q* u_descriptors.ready_mc_q*
-  u_pll_control.lock_q*
-}
+# Clock gates held just south of the PLL halo between tiles 3 and 4: those
+# of the AXI FIFOs' entries and of the return root. Only the gates are held;
+# the registers they gate, and the rest of the spine, are placed by the
+# timing-driven placer. Holding the registers as well (the FIFOs, the
+# arbiter's grant, the multicast join, the return root and stages, the
+# descriptor ready flags and the lock register) lengthened the wires by a
+# quarter and cost 98 ps of setup slack in the cluster clock at the 75.6 um
+# spine; no region at all cost 90 ps and 4,700 more cells
+# (runs/spine_depth.rst).
+set spine_centre_gates {u_ar_fifo.* u_r_fifo.* u_return.u_root_gate*}
+set clock_gate_masters ICG*
 set spine_centre_width 220.0
 
-# The return network's two stages of each side, in regions of this width
-# over their tiles (floorplan.tcl)
+# The clock gates of the return network's two stages of each side, in
+# regions of this width over their tiles (floorplan.tcl)
 set return_stage_width 80.0
 
 # port groups on the north edge, west to east around the PLL
