@@ -50,7 +50,8 @@ SIGNOFF_JOBS ?= 12
 OWN_CHECKS := tile-check-final top-check-final tile-check-final-negative top-check-final-negative \
   top-placement-budgets top-placement-budgets-negative \
   scan-shift xcheck-netlist scan-shift-negative xcheck-netlist-negative xcheck xcheck-negative \
-  top-flat-timing top-skew top-pll-region top-path-classes
+  top-flat-timing top-skew top-pll-region top-path-classes \
+  top-congestion top-congestion-negative top-cell-classes top-cell-classes-negative
 
 .PHONY: signoff own-checks
 own-checks:

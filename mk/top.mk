@@ -194,6 +194,50 @@ $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.def flow/titania_smem/picture.tcl
 	FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -threads $(THREADS) flow/titania_smem/picture.tcl > $(TOP_BUILD)/logs/picture_$*.log 2>&1
 
+# congestion map of the placed top: a global route of the placed DEF, the
+# use of its cells by bin (congestion.rpt.csv, drawn as congestion.png) and
+# by area under the PLL and beside the root (congestion.rpt)
+$(TOP_BUILD)/reports/congestion.rpt: $(TOP_BUILD)/4_place.def flow/titania_smem/congestion.tcl scripts/heatmap.py $(TOP_SETUP)
+	@rm -f $@ $@.csv
+	FLOW_BUILD=$(TOP_BUILD) FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_TRACKS=$(KIT_TRACKS) FLOW_REPORT=$@.new \
+	  $(call place_route,flow/titania_smem/congestion.tcl,$(TOP_BUILD)/logs/congestion.log) > /dev/null 2>&1 \
+	  || { grep -hE '^(Error|FAIL)' $(TOP_BUILD)/logs/congestion.log; exit 1; }
+	python3 scripts/heatmap.py $@.new.csv $(TOP_BUILD)/reports/congestion.png
+	@mv $@.new.csv $@.csv
+	@mv $@.new $@
+	@cat $@
+
+# the top's placed cells by class, and its hold buffers, repeaters and setup
+# buffers by the interface they serve, at placement and as signed off
+$(TOP_BUILD)/reports/cells_%.rpt: $(TOP_BUILD)/%.def scripts/cell_classes.tcl
+	@rm -f $@
+	@FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$< FLOW_REPORT=$@.new \
+	  $(call place_route,scripts/cell_classes.tcl,$(TOP_BUILD)/logs/cells_$*.log) > /dev/null 2>&1 \
+	  || { grep -hE '^(Error|FAIL)' $(TOP_BUILD)/logs/cells_$*.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+# Each must fail on a bad input: the map on a line that does not parse, the
+# classes on a layout without components.
+CELLS_NEGATIVE := $(BUILD)/negative/cell_classes
+.PHONY: top-congestion top-cell-classes top-congestion-negative top-cell-classes-negative
+top-congestion: $(TOP_BUILD)/reports/congestion.rpt
+top-cell-classes: $(TOP_BUILD)/reports/cells_4_place.rpt $(TOP_BUILD)/reports/cells_8_final.rpt
+top-congestion-negative: $(TOP_BUILD)/reports/congestion.rpt
+	@mkdir -p $(CELLS_NEGATIVE)
+	@{ head -n 2 $<.csv; echo "1.0,2.0,3.0,4.0,busy,5.0"; } > $(CELLS_NEGATIVE)/congestion.csv
+	@if python3 scripts/heatmap.py $(CELLS_NEGATIVE)/congestion.csv $(CELLS_NEGATIVE)/congestion.png; then \
+	  echo "FAIL: the map was drawn from a line that does not parse"; exit 1; \
+	else echo "pass: the map refuses a line that does not parse"; fi
+top-cell-classes-negative: $(TOP_BUILD)/4_place.def
+	@mkdir -p $(CELLS_NEGATIVE)
+	@sed -n '1,/^COMPONENTS/p' $< | sed '$$d' > $(CELLS_NEGATIVE)/empty.def
+	@echo "END DESIGN" >> $(CELLS_NEGATIVE)/empty.def
+	@if FLOW_LEFS="$(TOP_LEFS)" FLOW_DEF=$(CELLS_NEGATIVE)/empty.def FLOW_REPORT=$(CELLS_NEGATIVE)/cells.rpt \
+	  $(call place_route,scripts/cell_classes.tcl,$(CELLS_NEGATIVE)/cells.log) > /dev/null 2>&1; then \
+	  echo "FAIL: cells were counted in a layout without components"; exit 1; \
+	else echo "pass: the classes refuse a layout without components"; fi
+
 # own checks across both levels
 # FLAT_STAGE picks the layouts: placed (each level's placement, estimated
 # parasitics, ideal clocks), cts (each level's clock tree, estimated
