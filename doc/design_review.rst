@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding came with a failing
 case, and the plan in :doc:`plan` carries the fixes. A second review of the
-fixed plan found six more faults (S1 to S6), fixed the same way. No
-requirement was eased.
+fixed plan found six more faults (S1 to S6), fixed the same way. The cut
+of the spine from 110 to 75.6 um for release 1.1 was reviewed once more,
+from the requirements and the changed plan alone, before its layout was
+taken further than placement (T1 to T4). No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,41 @@ requirement was eased.
      - An age limit of 16 cycles per bank write queue withholds the bank from
        reads for one cycle.
      - ``conflicts`` run, pipeline model
+   * - T1
+     - The band under the PLL holds 30.6 um x 25.5 usable wires a um, 780
+       wires less six cell rows, 739, against 738 measured at release 1.0:
+       one spare. The root's gates are held in a region centred under the
+       PLL, where a side's 800 wires would need 31.4 um, more than the band.
+     - high
+     - The plan now rests the depth on the route of the new outline (798
+       wires in the corridor, no overflow, busiest bin under the PLL 86%)
+       and says that the root's registers stand beside the PLL. The region
+       under the PLL holds the 13 clock gates only.
+     - ``make top-congestion``, ``runs/spine_depth.rst``
+   * - T2
+     - The PLL spans 185 to 230 um, under bump rows 190 and 210, not in the
+       21 um band above the last row as the plan said. The six core bumps
+       left out over it leave one rail 80 um and the other 120 um apart
+       along those rows.
+     - medium
+     - The plan states where the PLL and its VDDA bumps sit and that the
+       gap lies over the PLL and its halo only, which hold no core cells.
+       The top's drop at its cells beside the PLL is measured.
+     - ``make top-ir``, sign-off IR at the top
+   * - T3
+     - 1.7 um of cell rows is not six rows (1.62 um), the three layers give
+       1,906 tracks in the band and not 1,958, and 738 wires take 39% of
+       them.
+     - low
+     - Figures corrected, and the 1,958 tracks named as the placement
+       stage's count.
+     - plan
+   * - T4
+     - With the spine's registers 35 um nearer the tile row, north inputs
+       arrive some 30 ps earlier at the slow corner, while the plan still
+       quotes hold margins measured at 110 um (tile 4's fill bus 2.3 ps
+       ahead of its budget).
+     - low
+     - The per-placement budgets are measured again on the new layout and
+       the plan's figures restated from that run.
+     - ``make top-placement-budgets``

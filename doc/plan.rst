@@ -683,7 +683,7 @@ Top
 The eight tiles stand in one row along the south edge, tile 0 at the west, with
 channels of 11.18 um between them (at most 12). Below them a strip of about 6 um holds one buffer
 per operand port, each right under its tile pin, and the forwarded clocks take
-the same kind of buffer. The spine, about 110 um deep, runs along the north
+the same kind of buffer. The spine, 75.6 um deep, runs along the north
 edge.
 
 .. list-table::
@@ -693,33 +693,134 @@ edge.
      - value
    * - width, 8 x 151.69 + 7 x 11.18 um and the core margins
      - 1,294.11 um
-   * - height, 5.94 + 147.42 + 110.16 um and the core margins
-     - 265.68 um
+   * - height, 5.94 + 147.42 + 75.6 um and the core margins
+     - 231.12 um
    * - area
-     - 343,819 um² (goal at most 345,600, which allows 12 um channels)
+     - 299,095 um² (goal at most 300,000; the limit of 345,600 allows
+       12 um channels and the first plan's 110 um spine)
    * - PLL
      - 45 x 45 um, against the north edge in the middle, with a 10 um
        placement halo and a routing blockage over it
 
 The AXI ports sit on the north edge just west of the PLL and the AHB ports just
-east of it. The AXI FIFOs, the request arbiter, the multicast join and the
-return root sit just south of the PLL halo, between tiles 3 and 4, so the
-return and request buses only run outwards from there and none crosses the
-PLL. The buses run east-west on M2, M4 and M6, in the halo band as well, which
-keeps out cells but not wires.
+east of it. The clock gates of the AXI FIFOs' entries and of the return root
+are held in a region 220 um wide just south of the PLL halo, between tiles
+3 and 4, and the gates of each side's two return stages in regions 80 um
+wide over their tiles. The registers behind those gates, and the rest of
+the spine, are placed by the timing-driven placer, which puts the FIFOs and
+the root beside the PLL, near the AXI and AHB pins, and the return stages
+along the tile row. The buses run east-west on M2, M4 and M6, in the halo
+band as well, which keeps out cells but not wires.
 
-The spine depth comes from the wires that must pass the PLL's x-range. In the
-first plan, with the FIFOs at the AXI side, about 860 wires crossed it in a
-35 um corridor against 957 usable M4 and M6 tracks (75% of 35 um at 48 and
-64 nm pitch), 90% full. With the root at the middle, what passes under the PLL
-is the AXI channels on their way from the pins to the FIFOs (about 340 wires),
-the descriptor bus on its way west (about 115) and the status of the western
-tiles (about 50). The band under the PLL is the 10 um halo and the 55 um below
-it, about 1,780 usable M4 and M6 tracks, so it is under 30% full before M2 is
-counted. East and west of the root each side carries the shared fill bus and
-the request, descriptor and status wires of four tiles, about 800 wires, in the
-full 110 um. These are estimates, and the global-route congestion map of the
-top checks them.
+Release 1.0 meant to hold the registers in those regions too, but the scan
+flops are made anew after the regions are filled, so only the gates stayed
+in them. At the 75.6 um spine, holding the registers lengthened the wires
+by a quarter and cost 98 ps of setup slack in the cluster clock, and
+holding nothing cost 90 ps and 4,700 more cells, so only the gates are held
+(``runs/spine_depth.rst``).
+
+Spine depth
+~~~~~~~~~~~
+
+The chip carries 64 clusters, so each um of spine depth costs
+64 x 1,294 um², about 0.08 mm². The spine holds about 5,200 um² of cells
+(release 1.0's layout), 3.6% of its area at 110 um, so its depth is set by
+what must pass the PLL and by the cells that gather the buses, not by the
+cell area. The first plan's 110 um came from an estimate of the wires under
+the PLL with the FIFOs at the AXI side. Each item below is worked from the
+kit's tracks and from measured figures of release 1.0's layout.
+
+Tracks. The horizontal layers and what of each we count on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tracks
+     - taken by the grid
+     - usable share
+     - wires a um
+   * - M2
+     - 7 a 0.27 um row, 25.9 a um
+     - one rail every second row boundary
+     - 20%: the cells' own connections use most of M2
+     - 4.8
+   * - M4
+     - 0.048 um pitch, 20.8 a um
+     - nothing
+     - 60%
+     - 12.5
+   * - M6
+     - 0.064 um pitch, 15.6 a um
+     - a 0.288 um strap of each rail every 5.4 um, about 2 tracks a um
+     - 60% of the rest
+     - 8.2
+   * - all three
+     -
+     -
+     -
+     - 25.5
+
+Wires past the PLL. The PLL blocks M1 to M7 over its 45 um, so what passes
+its x-range runs in the band below it: the 10 um halo and the spine under
+it. The first plan counted about 505 such wires (the AXI channels on their
+way from the pins to the FIFOs, about 340; the descriptor bus on its way
+west, about 115; the status of the western tiles, about 50). The placement
+stage counts the global routes that cross the PLL's centre line in that band
+(``PLL corridor`` in its log): 738 at release 1.0's placement, more than
+the estimate, since the FIFOs and the root stand beside the PLL rather than
+under it. At 25.5 wires a um, 738 wires need a band of 28.9 um, that is
+18.9 um below the halo. The clock trunk from the PLL's output is not in
+that count, since it is routed after placement.
+
+Wires beside the root. East and west of the root each side carries the
+shared fill bus and the request, descriptor and status wires of four
+tiles, about 800 wires, which need 31.4 um of the spine's depth at the same
+usable share.
+
+Cells. The registers that the regions' clock gates serve (2,750 of them,
+1,002 um² at release 1.0's placement) and the other cells of the spine,
+about 4,300 um² at placement and 5,200 um² at the end, are placed by the
+timing-driven placer; at release 1.0 they stood beside the PLL, in a band
+60 um deep and 480 um wide (x from 443 to 923 um), and along the tile row.
+Beside the PLL the spine is as deep as the whole spine, so the cells ask
+for no more depth than the wires do, as long as the band under the PLL
+keeps some rows for the cells of the root and the FIFOs that the placer
+puts there: we give them six rows, 1.62 um.
+
+Spine depth. The PLL, its halo and the band under it stand one above the
+other: 45 + 10 + 18.9 um of wires + 1.62 um of cells = 75.52 um, which
+rounds up to whole rows, 75.6 um (280 rows of 0.27 um). The band under the
+PLL is then 30.6 um with 1,906 horizontal tracks on M2, M4 and M6, of
+which the 738 wires take 39% against a usable share of 41%. That leaves
+almost no margin on paper, so the depth rests on the measured route of
+the new outline: at its placement the corridor holds 798 wires, 41% of the
+1,958 tracks that the placement stage counts (it takes M2 at 36 nm), the
+global route has no overflow, and its busiest bin under the PLL is 86%
+full (``runs/spine_depth.rst``). The root's registers stand beside the PLL,
+not under it, so the 800 wires a side beside the root run in the full
+depth, 42% of it at the usable share.
+
+North pins. 342 AXI ports in the 260 um west of the clock pins, 87 AHB
+ports in the 120 um east of the PLL halo and 49 others, on M5 at two tracks
+(0.096 um) each: 33, 8.4 and 4.7 um of the 1,294 um edge. The pins set no
+depth.
+
+Bumps. The bumps stand on a 20 um grid from 10 um in, VDD and VSS
+alternating, so each rail has a bump every 40 um along a row or column. A
+die 231.12 um high holds 11 bump rows (10 to 210 um), against 13 at
+265.68 um, and no row fits in the 21 um from the last row to the north
+edge. The PLL, from 185 to 230 um, lies under rows 190 and 210. Its two
+VDDA bumps sit over it, and the six core bumps whose pads would reach it
+(columns 630, 650 and 670 um of those two rows) are left out. Along those
+two rows the nearest VDD or VSS bumps beside the PLL are then 80 um apart
+for one rail and 120 um for the other, over the PLL and its halo only,
+which hold no core cells.
+
+These are estimates. The global route's congestion map under the PLL and
+beside the root, and the worst path of each class, check them at
+placement and global route, before detailed routing
+(``runs/spine_depth.rst``).
 
 Layers
 ~~~~~~
