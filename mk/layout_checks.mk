@@ -32,7 +32,7 @@ tile-check-final:
 top-check-final:
 	$(call layout_check,scripts/check_top_floorplan.tcl,$(CHECK_TOP_REPORT), \
 	  FLOW_DEF=$(CHECK_TOP_DEF) FLOW_LEFS="$(CHECK_TOP_LEFS)" FLOW_SETUP=flow/titania_smem/setup.tcl \
-	  FLOW_LIMITS=signoff/titania_smem.limits.toml FLOW_TILE_LIMITS=signoff/smem_tile.limits.toml \
+	  FLOW_LIMITS=signoff/titania_smem.limits.toml FLOW_GOALS=signoff/titania_smem.toml FLOW_TILE_LIMITS=signoff/smem_tile.limits.toml \
 	  FLOW_TILE_DEF=$(TILE_BUILD)/final.def FLOW_CHAINS=$(TOP_BUILD)/scan_chains.tsv \
 	  FLOW_TILE_CHAINS=$(TILE_BUILD)/scan_chains.tsv)
 

@@ -62,6 +62,13 @@ set supply_layer [limit $limits routing.top_supply_layer]
 set tile_top_layer [limit $tile_limits routing.top_layer]
 set tile_supply_pin_layer [limit $tile_limits routing.top_supply_layer]
 set die_area_limit [limit $limits goal.die_area_um2.max]
+# the configuration's own goal, where it is tighter
+if {[info exists ::env(FLOW_GOALS)]} {
+  set goals [read_goals $::env(FLOW_GOALS)]
+  if {[dict exists $goals goal.die_area_um2.max]} {
+    set die_area_limit [expr {min($die_area_limit, [dict get $goals goal.die_area_um2.max])}]
+  }
+}
 proc level {name} {
   set layer [$::tech findLayer $name]
   if {$layer eq "NULL"} {

@@ -57,3 +57,35 @@ proc limit {limits key} {
   }
   dict get $limits $key
 }
+
+# The goals of a sign-off configuration, which may tighten the limits'
+# goals, by their figure (goal.die_area_um2.max). Only its [[goal]] tables
+# are read.
+proc read_goals {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  set goals {}
+  set figure ""
+  set in_goal 0
+  foreach line $lines {
+    set line [string trim [regsub {\s+#[^"]*$|^#.*$} $line ""]]
+    if {[regexp {^\[\[?[\w.]+\]\]?$} $line]} {
+      if {$in_goal && $figure eq ""} {
+        error "$path: a goal has no figure"
+      }
+      set in_goal [expr {$line eq {[[goal]]}}]
+      set figure ""
+      continue
+    }
+    if {!$in_goal || $line eq ""} continue
+    if {[regexp {^figure\s*=\s*"(\w+)"$} $line -> figure]} continue
+    if {[regexp {^(min|max|value)\s*=\s*([-\d.eE+]+)$} $line -> field value] && $figure ne ""} {
+      dict set goals "goal.$figure.$field" $value
+    } else {
+      error "$path: cannot read \"$line\" in a goal"
+    }
+  }
+  return $goals
+}
