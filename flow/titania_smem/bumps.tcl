@@ -10,8 +10,11 @@ set pitch 20.0
 set pad 16.0
 set start 10.0
 
-# Two VDDA bumps sit over the PLL. Core bumps whose pads would reach the
-# PLL are left out there.
+# Over the PLL, two VDDA bumps on its upper half and two VSS bumps on its
+# lower half, on the PLL's own straps. Core bumps whose pads would reach the
+# PLL are left out there. Without the VSS pair the PLL's ground current ran
+# to the core bumps beside it, and sign-off read 2.35% of drop on VSS at
+# the PLL.
 set pll_x1 [expr {$pll_x + $pll_size}]
 set pll_y1 [expr {$pll_y + $pll_size}]
 
@@ -26,7 +29,9 @@ for {set row 0} {$start + $row * $pitch + $pad / 2 <= $die_height} {incr row} {
     puts [format "%s,%.3f,%.3f,%.1f" $net $x $y $pad]
   }
 }
-set centre_y [expr {($pll_y + $pll_y1) / 2}]
-foreach offset {-11.25 11.25} {
-  puts [format "VDDA,%.3f,%.3f,%.1f" [expr {($pll_x + $pll_x1) / 2 + $offset}] $centre_y $pad]
+foreach {net quarter} {VDDA 3 VSS 1} {
+  set y [expr {$pll_y + $pll_size * $quarter / 4.0}]
+  foreach offset {-11.25 11.25} {
+    puts [format "%s,%.3f,%.3f,%.1f" $net [expr {($pll_x + $pll_x1) / 2 + $offset}] $y $pad]
+  }
 }
