@@ -183,9 +183,11 @@ taken further than placement (T1 to T4). No requirement was eased.
        left out over it leave one rail 80 um and the other 120 um apart
        along those rows.
      - medium
-     - The plan states where the PLL and its VDDA bumps sit and that the
-       gap lies over the PLL and its halo only, which hold no core cells.
-       The top's drop at its cells beside the PLL is measured.
+     - The plan states where the PLL sits and that the gap lies over the
+       PLL and its halo only, which hold no core cells. Sign-off then read
+       2.35% of drop on VSS at the PLL, whose ground current ran to the
+       core bumps beside it, so two VSS bumps now sit on the PLL's own
+       straps below its VDDA pair.
      - ``make top-ir``, sign-off IR at the top
    * - T3
      - 1.7 um of cell rows is not six rows (1.62 um), the three layers give

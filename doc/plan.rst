@@ -22,22 +22,33 @@ Levels and sizes
    * - level
      - module
      - placed
-     - cells (estimate)
+     - cells, specification's estimate
+     - placed cells, planned from the 75.6 um layout
      - macros
    * - tile
      - ``smem_tile``
      - 8 times, one netlist
      - 25,000
+     - 28,000 (27,917 measured, 21,907 of them logic)
      - 16 ``fakeram_256x64``
    * - top
      - ``titania_smem``
      - once
      - 16,000
+     - 33,000 (33,063 measured, 15,478 synthesized)
      - 8 ``smem_tile``, 1 ``cluster_pll``
+   * - cluster
+     -
+     -
+     - 216,000
+     - 257,000 (256,399 measured)
+     - 128 SRAMs, 1 PLL
 
 The specification estimates the cluster at about 216,000 cells, 128 SRAM
-macros and one PLL. As placed it has 256,523 cells, taps and fill aside
-(190,709 logic cells in sign-off's count over both levels).
+macros and one PLL. With the bank count at its top of 16, the estimates
+were missed: scan flops, clock trees, port buffers and hold repair at both
+levels put the cluster 18.7% over, taps and fill aside, so the planned sizes
+are now the measured ones of the 75.6 um layout rounded up.
 Each level has a sign-off configuration in ``signoff/``, and both are
 checked in two modes, functional (``func``) and scan shift (``shift``).
 
@@ -593,7 +604,12 @@ its budget and the early latency to the reference register, with the top's
 hold uncertainty and 8 ps as margin. The ECO's last slew repair, after the
 scan delay chains, buffers long wires by the view, so setup is repaired
 once more at the budgets after it: on the layouts of commit bcee83c, without
-that, tile 3's request tag came out 42.6 ps past its budget.
+that, tile 3's request tag came out 42.6 ps past its budget. At the 75.6 um spine of release 1.1 the spine's registers stand 35 um
+nearer the tile row, and the same margins hold every placement within its
+budgets with less to spare: setup by 13.1 ps (tile 7's fill bus) and hold
+by 5.1 ps at FF in the functional mode (tile 3's semaphore flags), and
+1.4 ps in shift mode (tile 0's scan outputs), in ``make
+top-placement-budgets`` on the layouts of commit 7e09f48.
 
 The operand outputs first held 0 ps past the mean arrival. Every placement
 came out 14 to 16 ps short: the top's hold requirement at those pins
@@ -810,10 +826,13 @@ Bumps. The bumps stand on a 20 um grid from 10 um in, VDD and VSS
 alternating, so each rail has a bump every 40 um along a row or column. A
 die 231.12 um high holds 11 bump rows (10 to 210 um), against 13 at
 265.68 um, and no row fits in the 21 um from the last row to the north
-edge. The PLL, from 185 to 230 um, lies under rows 190 and 210. Its two
-VDDA bumps sit over it, and the six core bumps whose pads would reach it
-(columns 630, 650 and 670 um of those two rows) are left out. Along those
-two rows the nearest VDD or VSS bumps beside the PLL are then 80 um apart
+edge. The PLL, from 185 to 230 um, lies under rows 190 and 210. The six
+core bumps whose pads would reach it (columns 630, 650 and 670 um of those
+two rows) are left out, and four bumps of its own sit over it on its M9
+straps: two VDDA bumps on its upper half and two VSS bumps on its lower
+half. Without the VSS pair the PLL's ground current ran to the core bumps
+beside it, and sign-off read 2.35% of drop on VSS at the PLL. Along those
+two rows the nearest core VDD or VSS bumps beside the PLL are 80 um apart
 for one rail and 120 um for the other, over the PLL and its halo only,
 which hold no core cells.
 

@@ -429,6 +429,46 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 0
      - 5,157
+   * - :doc:`spine_depth`
+     - top
+     - ECO at the 75.6 um spine, attempt A: the regions hold the registers too, not kept (AXI read data 5.6 ps short of hold)
+     - not committed
+     - +19.5
+     - 0
+     - -5.6
+     - 0
+     - 0
+     - 4,817
+   * - :doc:`spine_depth`
+     - top
+     - ECO at the 75.6 um spine, attempt C: no regions, not kept (37,290 placed cells)
+     - not committed
+     - +27.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 5,325
+   * - :doc:`spine_depth`
+     - top
+     - ECO at the 75.6 um spine, the clock gates held in the regions (release 1.1)
+     - 768337f
+     - +32.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,081
+   * - :doc:`spine_depth`
+     - top
+     - sign-off's timing, clock, power and IR checks only (slack by sign-off), FAIL on the clock slew at TT, IR open
+     - 20c63e2
+     - +33.1
+     - 0
+     - +10.2
+     - 0
+     - 
+     - 5,081
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

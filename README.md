@@ -18,42 +18,53 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 
 ## Status
 
-**Release 1.0 is commit 6a65d04** (tag `v1.0`), described in
-[runs/release.rst](runs/release.rst): tile SIGNOFF PASS, top SIGNOFF OPEN on
-its two IR tool items, and `make signoff` exiting 2 on the per-placement
-budget check. The figures below are from the layouts of commit c5a2fa9
-([runs/clock_balance.rst](runs/clock_balance.rst)), on which every own check
-passes: the top's tree and ECO now clock each tile against the spine's span
-of register arrivals, and the ECO repairs setup and hold at the tile pins
-against the tile's budgets.
+**Release 1.0 is commit 6a65d04** (110 um spine, 343,819 um²,
+[runs/release.rst](runs/release.rst)) and still builds from that commit.
+Release 1.1 is **not made**: the top's spine is cut from 110 to 75.6 um
+(commit 20c63e2), so that the die is 1,294.11 x 231.12 um, 299,095 um²
+against a goal of 300,000, and nothing of the tile changed
+([runs/spine_depth.rst](runs/spine_depth.rst)). No `make signoff` from a
+clean clone has run on it, and no whole sign-off run of the top.
 
 - The tile partition `smem_tile` is signed off: `signoff run
-  signoff/smem_tile.toml --record` at commit c5a2fa9 gave SIGNOFF PASS, 28
-  checks with the outline goal.
-- The top level `titania_smem` is **not signed off**: its whole run after
-  the tile's, `signoff run signoff/titania_smem.toml --record` at the same
-  commit, gave SIGNOFF OPEN, 28 checks passed (the outline goal, DRC, LVS,
-  electrical, slack, clocks and levels among them), with the static IR drop
-  at the tiles open as a tool item and nothing else open.
-- Every own check passes on those layouts (`make own-checks`, exit 0), each
-  negative failing as it must: the tile's one set of port budgets holds at
-  all eight placements (setup +15.0 ps, hold +4.5 ps), and the cluster
-  clock skew is 69.3 ps at SS against 100 ps.
-- `make signoff` from a fresh clone of commit 14720cd with an empty
-  `build/` rebuilt the same layouts and exited 0 (109 minutes, peak
-  20.0 GB; [runs/release.rst](runs/release.rst)).
+  signoff/smem_tile.toml --release` on the layout rebuilt at commit 7e09f48
+  gave SIGNOFF PASS, 29 checks, with every figure equal to release 1.0's.
+- The top level `titania_smem` is **not signed off**. A run of sign-off's
+  bench, size, structure, routing, grid, macros, parasitics, electrical,
+  corners, slack, power, IR, clocks and levels checks on the layout of
+  commit 20c63e2 passed all but two: the clock slew at TT is 60.8 ps
+  against 60 at the PLL control registers' clock pins (15 of 7,030 pins),
+  and the IR drop at the tiles is open as before, a limit of the command's
+  analysis (below). Setup +33.1 ps at SS and hold +10.2 ps at FF in both
+  modes, and 928.8 mW. DRC, LVS, mutants, gatesim, equivalence and
+  crossings were not run on it.
+- Every own check passes (`make own-checks`, exit 0) on the layout of
+  commit af9e01a, whose cells and wires commit 20c63e2 keeps, each
+  negative failing as it must: placed cells 33,063 against release 1.0's
+  33,187, the tile's port budgets at all eight placements (setup +13.1 ps,
+  hold +5.1 ps in the functional mode and +1.4 ps in shift), cluster skew
+  89.1 ps at SS against 100 ps, flat setup +31.3 ps and hold +10.2 ps.
 
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit, and CI runs the coverage check with the
 other function checks.
 
-Both levels meet the outline goals that joined the limits at freeze: the
-tile is 151.69 x 147.42 um (22,362 um² against 22,400) at 48.4% utilization
-of its core less the SRAMs, and the top 1,294.11 x 265.68 um (343,819 um²
-against 345,600).
+Both levels meet their outline goals: the tile is 151.69 x 147.42 um
+(22,362 um² against 22,400) at 48.4% utilization of its core less the SRAMs,
+and the top 1,294.11 x 231.12 um (299,095 um² against the goal of 300,000
+in `signoff/titania_smem.toml`, inside the limits' 345,600).
 
 What stays open, as [signoff/pending](signoff/pending) lists it:
+
+- The clock slew at TT at the top, 60.8 ps against 60 at
+  `u_pll_control.lock_release_q` and 14 more clock pins of the PLL control
+  registers beside the PLL; the ECO's buffer beside the lock synchronizer's
+  clock pins is to take them as well.
+- Release 1.1 itself: a whole sign-off run of the top, `make signoff` from a
+  clean clone, and a second DRC draw of the top were not run on the new
+  outline, and `runs/signoff.csv` still holds release 1.0's figures of the
+  top, so the record check of a whole run would fail until one is recorded.
 
 - The static IR drop at the tiles, a limit of the sign-off command's
   analysis: it draws each tile's whole load at one node at the tile's
@@ -109,38 +120,42 @@ the routed tile (`make tile-final`, scaled down), committed under
 ## Targets and results
 
 Figures are from the run named in the last column; "own" marks the
-project's scripts, "sign-off" the `signoff` command. Sign-off's figures are
-from the whole runs with `--record` of the tile and then of the top, both at
-commit c5a2fa9, and the own checks (`make own-checks`) and `make top-ir` ran
-on the same layouts ([runs/clock_balance.rst](runs/clock_balance.rst)).
+project's scripts, "sign-off" the `signoff` command. Rows marked "75.6 um
+layout" are from the layouts of commits af9e01a and 20c63e2, the own checks
+and the run of sign-off's checks named in the status
+([runs/spine_depth.rst](runs/spine_depth.rst)). The other rows are from the
+whole runs with `--record` of the tile and of the top at commit c5a2fa9, on
+release 1.0's 110 um outline, and from `make top-ir` on those layouts
+([runs/clock_balance.rst](runs/clock_balance.rst)); the tile's figures did
+not change.
 Figures that involve the SRAMs rest on their typical-only views and are
 estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +4.3 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
-| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +9.3 ps (FF), both modes | own flat timing |
-| all clocks at the top, with the tiles by their Liberty | met | setup +37.5 ps (SS), hold +9.2 ps (FF), both modes | sign-off, top |
+| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +10.2 ps (FF), both modes (75.6 um layout) | own flat timing |
+| all clocks at the top, with the tiles by their Liberty | met | setup +33.1 ps (SS), hold +10.2 ps (FF), both modes (75.6 um layout) | sign-off, top, checks named in the status |
 | NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +156.1 ps (AXI ports +105.7 ps), clk_fab +1,169.8 ps (AHB ports +448.5 ps), clk_ref +8,556.9 ps | own `make top-path-classes`, the layout tool's timer |
 | operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps its port registers within 18.6 ps of their mean clock arrival against 45 ps in the functional mode (20.9 ps in shift, against 500 ps) | sign-off |
-| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +15.0 ps (op_rd1_req_addr, tile 3), hold +4.5 ps (operand outputs, tile 3), both modes | own `make top-placement-budgets` |
+| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +13.1 ps (fill bus, tile 7), hold +5.1 ps (semaphore flags, tile 3) in the functional mode and +1.4 ps in shift (scan outputs, tile 0) (75.6 um layout) | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 69.3 ps (SS), 63.9 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
+| cluster clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 76.8 ps (FF) (75.6 um layout), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
 | partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
 | tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
-| top outline | at most 345,600 um² | 343,819 um², 1,294.11 x 265.68 um | sign-off goal, top |
+| top outline | at most 345,600 um² (goal 300,000) | 299,095 um², 1,294.11 x 231.12 um | own `make top-check-final`; sign-off's goal check not yet run on it |
 | SLVT share | at most 32% of cells | tile 5.0%, top 18.8% | own floorplan checks |
-| cluster power | about 0.6 W and the spine (plan estimate) | 929.2 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
+| cluster power | about 0.6 W and the spine (plan estimate) | 928.8 mW at SS on the workload (75.6 um layout): each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
 | static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
-| static IR drop, top cells | 2% | VDD 1.559%, VSS 1.872% | own `make top-ir` |
+| static IR drop, top cells | 2% | VDD 1.559%, VSS 1.872% (release 1.0's layout; not run on the 75.6 um layout) | own `make top-ir` |
 | static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.437%, 0.228%, 0.587%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
 | static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
 | PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +31.5 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 21,907 logic cells; 27,917 placed | sign-off, tile; own floorplan check |
-| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,453 logic cells; 33,187 placed | sign-off, top; own floorplan check |
-| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`); 256,523 placed, 18.8% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
+| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,478 synthesized; 33,063 placed (75.6 um layout; release 1.0 33,187) | sign-off, top; own floorplan check |
+| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`, release 1.0); 256,399 placed (75.6 um layout), 18.7% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
 | mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20); sign-off set aside 8 (tile) and 10 (top) by rule without proof and drew others | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
 | DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break; the SRAM and the PLL are black boxes taken as their LEF pins, and the top's LVS traces the tiles to their pins only) | sign-off |
