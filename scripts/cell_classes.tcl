@@ -46,7 +46,7 @@ proc cell_class {inst} {
   if {[string match ICG* $cell]} { return clock_gate }
   if {[$master isSequential]} { return flop }
   foreach {class patterns} {
-    clock_tree {clkbuf_* clkload* *_clock_delay* ref_clock_delay* lock_sync_clock_buffer*}
+    clock_tree {clkbuf_* clkload* *_clock_delay* ref_clock_delay* lock_sync_clock_buffer* ref_register_clock_buffer*}
     port_buffer {input[0-9]* output[0-9]* *_port_buffer* scan_out_buffer_*}
     scan_delay {scan_in_*_delay* lock_clear_delay*}
     scan_enable {scan_enable_buffer_*}

@@ -244,6 +244,37 @@ insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $sync_clock_pins
   -location [list [expr {double([$sync_box xMin]) / $dbu}] [expr {double([$sync_box yMax]) / $dbu}]] \
   -buffer_name lock_sync_clock_buffer -net_name lock_sync_clock
 
+# reference registers' clock
+# The last buffer of the reference registers' delay chain (cts.tcl) also
+# drives the PLL's reference pin, round the PLL's halo. With the 75.6 um
+# spine that wire left the registers' clock pins at 60.8 ps of slew at TT
+# against 60, so a clock buffer among the registers drives them alone and
+# the chain's last buffer keeps the PLL's pin.
+set ref_register_clock_pin [get_pins {u_pll_control.lock_release_q$_SDFF_PP0_/CLK}]
+if {[llength $ref_register_clock_pin] != 1} {
+  fail_stage "clock pin of the PLL control's lock release register not found"
+}
+set ref_register_clock_pins {}
+set sum_x 0.0
+set sum_y 0.0
+foreach pin [get_pins -of_objects [get_nets -of_objects $ref_register_clock_pin]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] isBlock]} continue
+  lappend ref_register_clock_pins $pin
+  set box [$inst getBBox]
+  set sum_x [expr {$sum_x + double([$box xMin]) / $dbu}]
+  set sum_y [expr {$sum_y + double([$box yMin]) / $dbu}]
+}
+set ref_register_count [llength $ref_register_clock_pins]
+if {$ref_register_count < 2} {
+  fail_stage "$ref_register_count register clock pins beside the lock release register, expected more"
+}
+insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $ref_register_clock_pins \
+  -location [list [expr {$sum_x / $ref_register_count}] [expr {$sum_y / $ref_register_count}]] \
+  -buffer_name ref_register_clock_buffer -net_name ref_register_clock
+puts "reference registers on their own clock buffer: $ref_register_count"
+
 # lock synchronizer clears
 # In shift mode the lock register and the lock synchronizer share clk_ref.
 # The synchronizer hangs on the cluster root, 62 ps after the lock register,
