@@ -18,16 +18,16 @@ smem_tile,wire_length_um,323297
 titania_smem,bench_cycles,3333
 titania_smem,bench_operand_issue_pct,100
 titania_smem,bench_operand_latency_cycles,6
-titania_smem,cell_area_um2,5157.18
-titania_smem,core_area_um2,340455
-titania_smem,die_area_um2,343819
+titania_smem,cell_area_um2,5082.09
+titania_smem,core_area_um2,295805
+titania_smem,die_area_um2,299095
 titania_smem,excepted_endpoints,3772
 titania_smem,exceptions,37
-titania_smem,hold_slack_ns,0.009178
+titania_smem,hold_slack_ns,0.010185
 titania_smem,max_delays_ns,4.242
 titania_smem,period_ns,10
-titania_smem,power_mw,929.235
-titania_smem,setup_slack_ns,0.037501
+titania_smem,power_mw,928.775
+titania_smem,setup_slack_ns,0.033148
 titania_smem,synth_cells,15478
 titania_smem,timed_endpoints,38963
-titania_smem,wire_length_um,870125
+titania_smem,wire_length_um,812756
