@@ -1,17 +1,18 @@
 Integration notes
 =================
 
-Titania-SMEM reaches the chip as a hard block of about 1.3 x 0.27 mm, placed
+Titania-SMEM reaches the chip as a hard block of about 1.3 x 0.23 mm, placed
 64 times. Each cluster runs its own PLL from the 100 MHz reference, takes the
 NoC and fabric clocks from the chip, and drives eight MAC arrays along its
 south edge, each with a forwarded clock. The ports and registers are
 specified in :doc:`interface`, and the design in :doc:`plan`.
 
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
-whole sign-off runs end OPEN, with the static IR drop at the tiles left
+whole sign-off run ends OPEN, with the static IR drop at the tiles left
 as a limit of the sign-off command's analysis and nothing else open
-(commit c5a2fa9, run record *Tile clocks against the spine, and hold at the budgets*; the release 1.0 run at commit 6a65d04 gave
-the same items). The top's run against the release bars fails on that
+(release 1.1, commit fdca48e, run record *Release 1.1: make signoff from a
+clean checkout*; the release 1.0 runs at commit 6a65d04 gave the same
+items). The top's run against the release bars fails on that
 item. The Power section below gives the figures that stand in for it. The
 tile's one set of budgets holds at all eight placements, as the Views
 section says.
@@ -172,10 +173,12 @@ request tag), with every north output held 15 ps past the mean clock
 arrival and every operand output 20 ps, and 6 ns in shift mode (the plan's
 section on timing budgets gives the reasons). Our per-placement budget check
 holds each of the eight placements on the top's layout to that set, and its
-reports go with the budgets. On the layouts of commit c5a2fa9 every tile
-pin is inside its budget at every placement, with 15.0 ps to spare at setup
-(the operand request address of tile 3) and 4.5 ps at hold (the operand
-outputs of tile 3). The run record *Tile clocks against the spine, and hold at the budgets* gives the figures.
+reports go with the budgets. On the layouts of release 1.1 every tile pin is
+inside its budget at every placement, with 13.1 ps to spare at setup (the
+fill bus of tile 7) and 5.1 ps at hold (the semaphore flags of tile 3) in
+the functional mode, and 1.1 ps at hold in shift mode (the scan outputs of
+tile 0). The run record *Release 1.1: make signoff from a clean checkout*
+gives the figures.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off command for
 ``at_mean_arrival``, which counts a budget from the mean clock arrival at the
@@ -325,7 +328,8 @@ Power
      - on a pitch of 40 um or less, interleaved with ``VSS``
    * - ``VSS``
      - ground, shared with the PLL
-     - on a pitch of 40 um or less, interleaved with ``VDD``
+     - on a pitch of 40 um or less, interleaved with ``VDD``, and two over
+       the PLL on its own ground straps
    * - ``VDDA``
      - PLL analog supply at core voltage, 3 mW
      - two dedicated bumps over the PLL
@@ -353,8 +357,9 @@ outside it.
      - 2%
 
 On the workload at SS each tile draws 114.6 mW by its own sign-off run, about
-5 W/mm² over its outline, and the cluster 929.2 mW by the top's (both at
-commit c5a2fa9, recorded in *Tile clocks against the spine, and hold at the budgets*). Both are
+5 W/mm² over its outline, and the cluster 928.8 mW by the top's (both in
+release 1.1's run, recorded in *Release 1.1: make signoff from a clean
+checkout*). Both are
 estimates that err high: sign-off counts each SRAM at the power its
 typical-only view states (2.89 mW) plus the 4 mW at full access that the
 limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL likewise at
@@ -366,7 +371,7 @@ tile. The top's drop at the tiles is the item that sign-off leaves open. Its
 analysis draws each tile's whole load (182 mA) at one node at the tile's
 centre, so the current runs along the tile's thin M6 pin bars to that node,
 while in the tile the cells draw it all along the bars. It reads 5.29% on
-``VDD`` and 4.83% on ``VSS`` there, and 0.49% on ``VDDA``. Our ``make
+``VDD`` and 4.83% on ``VSS`` there, and 0.64% on ``VDDA``. Our ``make
 top-ir`` stands in for it, with the reports of both runs:
 
 .. list-table::
@@ -377,11 +382,11 @@ top-ir`` stands in for it, with the reports of both runs:
      - tiles at their pins (M6 ideal)
      - total at the tiles with the tile's own drop and the pin-bar bound
    * - ``VDD``
-     - 1.559%
+     - 1.548%
      - 0.314%
      - 1.37%
    * - ``VSS``
-     - 1.872%
+     - 1.861%
      - 0.228%
      - 1.25%
 
@@ -413,7 +418,7 @@ The cluster routes signals on M2 to M7 and its supply mesh on M8 and M9, over
 the whole outline, so chip wires must route around it and connect at the edge
 pins. The PLL sits against the north edge in
 the middle, 45 x 45 um with a 10 um halo and a routing blockage over it. The
-two ``VDDA`` bumps stand over it, and nothing of the chip may be placed or
+two ``VDDA`` bumps and two ``VSS`` bumps stand over it, and nothing of the chip may be placed or
 routed there.
 
 Scan
@@ -471,8 +476,8 @@ are the spine's core, NoC, fabric and reference domains.
      - ``clk_ref``
      - 13
 
-The lengths are those of the layout at commit c5a2fa9 (run record
-*Tile clocks against the spine, and hold at the budgets*), the same as at the first whole sign-off. The layout
+The lengths are those of the release 1.1 layout, the same as at commit
+c5a2fa9 and at the first whole sign-off. The layout
 orders each chain by clock leaf after the tree is built, so the lengths can
 change with the layout, and the scan chain list handed over always matches it.
 

@@ -451,7 +451,7 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 5,325
    * - :doc:`spine_depth`
      - top
-     - ECO at the 75.6 um spine, the clock gates held in the regions (release 1.1)
+     - ECO at the 75.6 um spine, the clock gates held in the regions
      - 768337f
      - +32.7
      - 0
@@ -469,6 +469,46 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 0
      - 
      - 5,081
+   * - :doc:`spine_depth`
+     - top
+     - ECO with the reference registers on a clock buffer of their own (clock slew at TT 60.8 -> 36.4 ps)
+     - 358ae3e
+     - +32.7
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,082
+   * - :doc:`spine_depth`
+     - top
+     - whole sign-off with --record (slack by sign-off): FAIL only on the two slew rows left in pending, IR open
+     - 358ae3e
+     - +33.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,082
+   * - :doc:`release_1_1`
+     - both
+     - release 1.1, make signoff from a clean clone: tile PASS, top OPEN (ir)
+     - fdca48e
+     - +33.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 5,082
+   * - :doc:`release_1_1`
+     - top
+     - second DRC draw (--seed 2): 624 of 3,120 windows, 0 beyond the stock rules
+     - fdca48e
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

@@ -63,7 +63,8 @@ registers spread and setup repair took 9,564 buffers. B was best at every
 class. The flow now holds the clock gates alone, by their master, so that the
 regions mean what they do (commit 768337f). That run is not bit for bit
 attempt B, since the regions are filled in another order, and its figures
-are those below (cluster clock +75.0 ps, placed cells 33,063).
+are those below (cluster clock +75.0 ps, placed cells 33,063; with the clock
+buffer of commit 358ae3e, +78.1 ps and 33,064).
 
 Stages
 ------
@@ -107,7 +108,7 @@ at FF):
 
 The placement's worst path is the lock gate's enable, which the repair sets
 apart, in both. Worst path of each class after the ECO
-(``make top-path-classes``, functional mode):
+(``make top-path-classes``, functional mode, layout of commit 358ae3e):
 
 .. list-table::
    :header-rows: 1
@@ -116,13 +117,13 @@ apart, in both. Worst path of each class after the ECO
      - setup 1.0 / 1.1 (ps)
      - hold 1.0 / 1.1 (ps)
    * - clk_core
-     - +55.0 / +75.0
+     - +55.0 / +78.1
      - +9.3 / +10.2
    * - operand
      - +36.5 / +32.7
      - +13.3 / +13.5
    * - tile north
-     - +73.3 / +78.4
+     - +73.3 / +78.8
      - +43.2 / +44.2
    * - AXI
      - +105.7 / +110.1
@@ -132,7 +133,7 @@ apart, in both. Worst path of each class after the ECO
      - +12.3 / +11.9
 
 The operand class, which sets the top's WNS, lost 3.8 ps and every other
-class kept 75 ps or more. The NoC domain lost 49 ps, on paths inside the
+class kept 78 ps or more. The NoC domain lost 49 ps, on paths inside the
 AXI master's outstanding-read count, and still has 107 ps.
 
 Congestion
@@ -168,7 +169,7 @@ routes without a marker.
 Cells of the top
 ----------------
 
-``make top-cell-classes`` on the final layouts. Classes come from each
+``make top-cell-classes`` on the final layouts (1.1: commit 358ae3e). Classes come from each
 cell's master and the name that the step which made it gives.
 
 .. list-table::
@@ -214,7 +215,7 @@ cell's master and the name that the step which made it gives.
        stages 1,703 (2,404), R FIFO 947 (829), the rest 509
    * - clock tree
      - 673
-     - 705
+     - 706
      - four trees and the tiles' balance buffers
    * - scan delay chains
      - 168
@@ -222,7 +223,7 @@ cell's master and the name that the step which made it gives.
      - the spine's scan inputs and the lock clear
    * - placed cells
      - 33,187
-     - 33,063
+     - 33,064
      -
 
 Shorter wires took 246 repeaters and 585 setup buffers out. The hold buffers
@@ -232,15 +233,16 @@ pads each tile input to its hold budget plus 40 ps (55 ps where setup has
 150 ps to spare). That margin stands because the tile's view reads up to
 35 ps more lenient than its budget at the placements next to the middle
 (``runs/clock_balance.rst``). We found no class of buffer without a timing
-or electrical reason, so the placed cells fall by only 124.
+or electrical reason, so the placed cells fall by only 123.
 
 Own checks and sign-off
 -----------------------
 
-``make own-checks`` on the layout of commit af9e01a passed, each negative
-failing as it must (the floorplan check's grown die needed the project's
-goal of 300,000 um², commit 7e09f48, since 312,036 um² lies inside the
-limits' 345,600):
+``make own-checks`` passed, each negative failing as it must, first on the
+layout of commit af9e01a and again on that of commit 358ae3e, which adds
+one clock buffer (next section). The floorplan check's grown die needed the
+project's goal of 300,000 um² (commit 7e09f48), since 312,036 um² lies
+inside the limits' 345,600. Figures of the second run:
 
 .. list-table::
    :header-rows: 1
@@ -256,24 +258,28 @@ limits' 345,600):
      - +5.1 ps (semaphore flags, tile 3)
    * - per-placement budgets, hold (shift, FF)
      - +4.5 ps
-     - +1.4 ps (scan outputs, tile 0)
+     - +1.1 ps (scan outputs, tile 0)
    * - flat setup / hold (func)
      - +31.3 / +9.3 ps
      - +31.3 / +10.2 ps
    * - cluster clock skew, SS / FF
      - 69.3 / 63.9 ps
-     - 89.1 / 76.8 ps
+     - 89.0 / 76.8 ps
    * - PLL region: clearance, wires over it, input hold
      - 10.03 um, 0, +31.5 ps
-     - 10.03 um, 0, +43.2 ps
-   * - placed cells, cluster
-     - 256,523
-     - 256,399
+     - 10.03 um, 0, +67.1 ps
+   * - placed cells, top / cluster
+     - 33,187 / 256,523
+     - 33,064 / 256,400
+
+At commit af9e01a the shift-mode hold at the budgets was +1.4 ps, the skew
+89.1 ps and the PLL inputs' hold +43.2 ps; the clock buffer of commit
+358ae3e delays the PLL's setting registers and not its reference pin.
 
 A run of sign-off's bench, size, structure, routing, grid, macros,
 parasitics, electrical, corners, slack, power, IR, clocks and levels checks
-(``--only``, 52 minutes at ``-j 10``), first on that layout and then with the
-bump map of commit 20c63e2, gave:
+(``--only``, 52 minutes at ``-j 10``), first on the layout of commit af9e01a
+and then with the bump map of commit 20c63e2, gave:
 
 .. code-block:: text
 
@@ -286,31 +292,74 @@ bump map of commit 20c63e2, gave:
            fail slew/func/TT: 60.778 ps (at most 60), u_pll_control.lock_release_q$_SDFF_PP0_/CLK; 15 of 7030 pins over
    figures: power_mw=928.78 setup_slack_ns=0.033148 hold_slack_ns=0.01019
 
-The goals check gave no verdict there, since the die's area is measured by
-checks that were left out. In the first of the two runs the IR check took
-no load for the tiles, and VSS read 2.35% (14.8 mV) at the PLL, whose ground
-current ran to the core bumps beside it: the 75.6 um die drops the core
-bumps over the PLL, as the 110 um one did. Two VSS bumps on the PLL's own
-straps (commit 20c63e2) bring it to 4.2 mV, 0.67%, in the second run. The
-tiles' IR items read as at release 1.0, to the digit, so the tool rows
-stand.
+In the first of the two runs the IR check took no load for the tiles, and
+VSS read 2.35% (14.8 mV) at the PLL, whose ground current ran to the core
+bumps beside it: the 75.6 um die drops the core bumps over the PLL, as the
+110 um one did. Two VSS bumps on the PLL's own straps (commit 20c63e2) bring
+it to 4.2 mV, 0.67%, in the second run. The tiles' IR items read as at
+release 1.0, to the digit, so the tool rows stand.
 
-Still open
-----------
+Clock slew at the reference registers
+-------------------------------------
 
-- The clock slew at TT, 60.8 ps against 60 at the clock pins of the PLL
-  control registers beside the PLL (15 pins). The ECO's buffer beside the
-  lock synchronizer's clock pins is to take these pins too.
-- No whole sign-off run of the top on the new outline, so DRC, LVS,
-  mutants, gatesim, equivalence and crossings are not run on it, and
-  ``runs/signoff.csv`` keeps release 1.0's figures of the top.
-- ``make signoff`` from a clean clone, the second DRC draw of the top and
-  ``make top-ir`` were not run on the new outline. A clean-clone run was
-  started at commit af9e01a and again at commit 7e09f48 and stopped, the
-  first for the floorplan check's negative, the second for the record
-  check, which compares a whole run with ``runs/signoff.csv``.
-- The shift-mode hold margin at the tiles' scan outputs is 1.4 ps at the
-  worst placement.
+The 15 pins over 60 ps were the clock pins of the PLL control's registers
+and the reference reset synchronizer, all on the last buffer of the
+reference registers' delay chain (the clock tree stage puts that chain in
+front of them, so that in shift mode they sit at the cluster tree's
+insertion). That buffer, a BUFx4 at (680.9, 199.5), also drives the PLL's
+reference pin across the PLL's halo, and the extra wire of the shorter spine
+took their slew to 59.3 ps at TT by the flow's timer and 60.8 ps by
+sign-off's. The ECO (commit 358ae3e) puts a clock buffer among the 15
+registers, which drives them alone; the chain's last buffer keeps the PLL's
+pin. After it the flow's timer reads at most 26.2 ps at any register clock
+pin at TT, and the ECO's setup and hold stay +32.7 and +10.2 ps.
+
+The cluster clock gate's own clock pin reads 73.9 ps at TT by the flow's
+timer, before and after: the test clock mux drives it over some 70 um round
+the PLL's halo. Sign-off's slew item counts the 7,030 register clock pins
+and not the gate's, so no check judges that pin; it is listed below.
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/titania_smem.toml --record -j 10`` on the layout of
+commit 358ae3e, 100 minutes (its DRC shared the machine with the second DRC
+draw), peak 16.4 GB, wrote the figures of ``runs/signoff.csv`` (commit
+fdca48e):
+
+.. code-block:: text
+
+   FAIL  clocks       19 of 21 items passed, 4055 s
+           fail pending/slew/func/TT: nothing fails under the pending row titania_smem:clocks:slew/func/TT: remove the row
+   PASS  drc          3 of 3 items passed, 6024 s
+           note: the deck ran on 624 of the die's 3120 windows; --seed draws others
+           note: 392997 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF FAIL titania_smem (not signed off): 27 passed; failed: clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slew at TT is 36.35 ps at its worst register pin, 0 of 7,030 over; the
+clocks check failed only because the two slew rows were still in
+``signoff/pending``, which commit 358ae3e removes. Every other check passed
+but IR, open on its two tool rows as before (5.2913% and 4.8303%), with
+``VDDA`` at 0.64%. Mutants 30 of 30 and 20 of 20, coverage 100% of lines
+and branches, LVS with 0 of 36,702 nets open, the die at 299,095 um² by
+sign-off's measure, inside the goal of 300,000 and the limits' 345,600.
+
+Release 1.1 and what stays open
+-------------------------------
+
+Commit fdca48e, with the clock buffer and the new record, is release 1.1;
+its ``make signoff`` from a clean clone, the tile's release bar and the
+top's second DRC draw are in :doc:`release_1_1`, with the figures before
+and after the cut side by side. Still open:
+
+- The static IR drop at the tiles, as at release 1.0: sign-off draws each
+  tile's load at its centre node (5.29% and 4.83%); ``make top-ir`` stands
+  in with 1.548% and 1.861% at the top's cells.
+- The shift-mode hold margin at the tiles' scan outputs is 1.1 ps at the
+  worst placement (tile 0).
+- The cluster clock gate's clock pin at 73.9 ps of slew at TT, which no
+  check judges (above).
 
 What was tried and failed
 -------------------------

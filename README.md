@@ -18,32 +18,28 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 
 ## Status
 
-**Release 1.0 is commit 6a65d04** (110 um spine, 343,819 um²,
-[runs/release.rst](runs/release.rst)) and still builds from that commit.
-Release 1.1 is **not made**: the top's spine is cut from 110 to 75.6 um
-(commit 20c63e2), so that the die is 1,294.11 x 231.12 um, 299,095 um²
-against a goal of 300,000, and nothing of the tile changed
-([runs/spine_depth.rst](runs/spine_depth.rst)). No `make signoff` from a
-clean clone has run on it, and no whole sign-off run of the top.
+**Release 1.1 is commit fdca48e**: the top's spine cut from 110 to 75.6 um,
+so that the die is 1,294.11 x 231.12 um, 299,095 um² against a goal of
+300,000 (the limits allow 345,600), with the tile, its RTL, budgets and
+sign-off unchanged ([runs/spine_depth.rst](runs/spine_depth.rst)).
+`make signoff` ran in a fresh clone of it with an empty `build/`, 17:36 to
+20:37 UTC (181 minutes, peak 15.9 GB), and exited 0
+([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit 6a65d04
+(110 um spine, 343,819 um², [runs/release.rst](runs/release.rst)) and still
+builds from that commit.
 
-- The tile partition `smem_tile` is signed off: `signoff run
-  signoff/smem_tile.toml --release` on the layout rebuilt at commit 7e09f48
-  gave SIGNOFF PASS, 29 checks, with every figure equal to release 1.0's.
-- The top level `titania_smem` is **not signed off**. A run of sign-off's
-  bench, size, structure, routing, grid, macros, parasitics, electrical,
-  corners, slack, power, IR, clocks and levels checks on the layout of
-  commit 20c63e2 passed all but two: the clock slew at TT is 60.8 ps
-  against 60 at the PLL control registers' clock pins (15 of 7,030 pins),
-  and the IR drop at the tiles is open as before, a limit of the command's
-  analysis (below). Setup +33.1 ps at SS and hold +10.2 ps at FF in both
-  modes, and 928.8 mW. DRC, LVS, mutants, gatesim, equivalence and
-  crossings were not run on it.
-- Every own check passes (`make own-checks`, exit 0) on the layout of
-  commit af9e01a, whose cells and wires commit 20c63e2 keeps, each
-  negative failing as it must: placed cells 33,063 against release 1.0's
-  33,187, the tile's port budgets at all eight placements (setup +13.1 ps,
-  hold +5.1 ps in the functional mode and +1.4 ps in shift), cluster skew
-  89.1 ps at SS against 100 ps, flat setup +31.3 ps and hold +10.2 ps.
+- The tile partition `smem_tile` is signed off: SIGNOFF PASS in that run,
+  28 checks passed, and `--release` on its layout: SIGNOFF PASS, 29 passed.
+- The top level `titania_smem` is **not signed off**: SIGNOFF OPEN, 28
+  checks passed, the static IR drop at the tiles open as a limit of the
+  command's analysis and nothing else (below).
+- In both runs of `make signoff` the lock check did not apply, since the
+  clone had no locked copy of the limits beside it; the tile's release run
+  and the top's whole run with `--record` on the same layout compared them
+  and passed, and CI compares them at every change. Under `--release` an open
+  item fails, so the top's release bar fails on that item alone, as at
+  release 1.0.
+- Every own check passes in that run, each negative failing as it must.
 
 RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
 then on an RTL change needs a reason from a report, a review finding or a
@@ -57,34 +53,35 @@ in `signoff/titania_smem.toml`, inside the limits' 345,600).
 
 What stays open, as [signoff/pending](signoff/pending) lists it:
 
-- The clock slew at TT at the top, 60.8 ps against 60 at
-  `u_pll_control.lock_release_q` and 14 more clock pins of the PLL control
-  registers beside the PLL; the ECO's buffer beside the lock synchronizer's
-  clock pins is to take them as well.
-- Release 1.1 itself: a whole sign-off run of the top, `make signoff` from a
-  clean clone, and a second DRC draw of the top were not run on the new
-  outline, and `runs/signoff.csv` still holds release 1.0's figures of the
-  top, so the record check of a whole run would fail until one is recorded.
-
 - The static IR drop at the tiles, a limit of the sign-off command's
   analysis: it draws each tile's whole load at one node at the tile's
   centre, so the tile's 182 mA runs along its thin M6 pin bars to that node,
   while the tile's cells draw it all along the bars and the tile's own run
-  takes the bars as ideal. The run at commit c5a2fa9 (sign-off 1.6d) still
-  does, and reads as before. `make top-ir` stands in (figures below).
+  takes the bars as ideal. Tried again in the release 1.1 runs (sign-off
+  1.6d), it reads as before: 5.29% on `VDD` at `u_tile6` and 4.83% on `VSS`
+  at `u_tile0`. `make top-ir` stands in: 1.548% and 1.861% at the top's
+  cells, and with the tile's own drop and the plan's bound along the pin
+  bars 1.37% and 1.25% at the tiles, against 2% and 3% a rail.
 
-Margins that are thin: the tile's setup at SS is +4.3 ps, and the operand
-outputs' hold at their budget +4.5 ps at the worst placement (tile 3).
+Margins that are thin: the tile's setup at SS is +4.3 ps, and the tiles'
+scan outputs' hold in shift mode at their budget +1.1 ps at the worst
+placement (tile 0).
+
+A weakness that no check judges: the cluster clock gate's own clock pin
+reads 73.9 ps of slew at TT by the layout tool's timer, where the test clock
+mux drives it across some 70 um round the PLL's halo. Sign-off's slew item
+counts the 7,030 register clock pins, each at most 36.4 ps, and not the
+gate's.
 
 What the sign-off runs leave out, as their notes say:
 
 - DRC is run on a fifth of each die's 10 um windows, drawn by the command
-  (702 of 3,510 at the top, 48 of 240 at the tile), and markers in rules
+  (624 of 3,120 at the top, 48 of 240 at the tile), and markers in rules
   that the kit's stock blocks break too are not judged. A second draw of
-  each level with `--seed 2`, on the release layouts and again on those of
-  commit c5a2fa9, found nothing beyond those rules either; the overlap of
-  the two draws is not known. The SRAM and the
-  PLL are black boxes there and in LVS, taken as their LEF pins.
+  each level with `--seed 2` (the top's on the release 1.1 layout, the
+  tile's on its unchanged layout at commit c5a2fa9) found nothing beyond
+  those rules either; the overlap of the two draws is not known. The SRAM
+  and the PLL are black boxes there and in LVS, taken as their LEF pins.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins,
   and the top's LVS traces the tiles to their pins without looking inside.
 - Power and IR drop rest on the SRAMs' and the PLL's stated power, and err
@@ -119,43 +116,38 @@ the routed tile (`make tile-final`, scaled down), committed under
 
 ## Targets and results
 
-Figures are from the run named in the last column; "own" marks the
-project's scripts, "sign-off" the `signoff` command. Rows marked "75.6 um
-layout" are from the layouts of commits af9e01a and 20c63e2, the own checks
-and the run of sign-off's checks named in the status
-([runs/spine_depth.rst](runs/spine_depth.rst)). The other rows are from the
-whole runs with `--record` of the tile and of the top at commit c5a2fa9, on
-release 1.0's 110 um outline, and from `make top-ir` on those layouts
-([runs/clock_balance.rst](runs/clock_balance.rst)); the tile's figures did
-not change.
-Figures that involve the SRAMs rest on their typical-only views and are
-estimates.
+Figures are from release 1.1's `make signoff` at commit fdca48e
+([runs/release_1_1.rst](runs/release_1_1.rst)): "own" marks the project's scripts
+in it, "sign-off" the `signoff` command's runs in it. The tile's figures
+equal release 1.0's. Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +4.3 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
-| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +10.2 ps (FF), both modes (75.6 um layout) | own flat timing |
-| all clocks at the top, with the tiles by their Liberty | met | setup +33.1 ps (SS), hold +10.2 ps (FF), both modes (75.6 um layout) | sign-off, top, checks named in the status |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +156.1 ps (AXI ports +105.7 ps), clk_fab +1,169.8 ps (AHB ports +448.5 ps), clk_ref +8,556.9 ps | own `make top-path-classes`, the layout tool's timer |
+| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +10.2 ps (FF), both modes | own flat timing |
+| all clocks at the top, with the tiles by their Liberty | met | setup +33.1 ps (SS), hold +10.2 ps (FF), both modes | sign-off, top |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +106.9 ps (AXI ports +110.1 ps), clk_fab +1,101.3 ps (AHB ports +440.5 ps), clk_ref +8,608.5 ps | own `make top-path-classes`, the layout tool's timer |
 | operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps its port registers within 18.6 ps of their mean clock arrival against 45 ps in the functional mode (20.9 ps in shift, against 500 ps) | sign-off |
-| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +13.1 ps (fill bus, tile 7), hold +5.1 ps (semaphore flags, tile 3) in the functional mode and +1.4 ps in shift (scan outputs, tile 0) (75.6 um layout) | own `make top-placement-budgets` |
+| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +13.1 ps (fill bus, tile 7), hold +5.1 ps (semaphore flags, tile 3) in the functional mode and +1.1 ps in shift (scan outputs, tile 0) | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 89.1 ps (SS), 76.8 ps (FF) (75.6 um layout), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
+| cluster clock skew across the hierarchy | 100 ps | 89.0 ps (SS), 76.8 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
+| clock slew at register clock pins | 60 ps (sign-off's rule) | top 36.4 ps at TT, 0 of 7,030 pins over | sign-off, top |
 | partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
 | tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
-| top outline | at most 345,600 um² (goal 300,000) | 299,095 um², 1,294.11 x 231.12 um | own `make top-check-final`; sign-off's goal check not yet run on it |
-| SLVT share | at most 32% of cells | tile 5.0%, top 18.8% | own floorplan checks |
-| cluster power | about 0.6 W and the spine (plan estimate) | 928.8 mW at SS on the workload (75.6 um layout): each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
+| top outline | at most 345,600 um² (goal 300,000) | 299,095 um², 1,294.11 x 231.12 um | sign-off goal, top; own `make top-check-final` |
+| SLVT share | at most 32% of cells | tile 5.0%, top 17.2% | own floorplan checks |
+| cluster power | about 0.6 W and the spine (plan estimate) | 928.8 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
 | static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
-| static IR drop, top cells | 2% | VDD 1.559%, VSS 1.872% (release 1.0's layout; not run on the 75.6 um layout) | own `make top-ir` |
-| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.31%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.437%, 0.228%, 0.587%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
-| static IR drop, PLL supply | 2% | 0.49% | sign-off, top |
-| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +31.5 ps, lock synchronized | own PLL-region script |
+| static IR drop, top cells | 2% | VDD 1.548%, VSS 1.861% | own `make top-ir` |
+| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.314%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.437%, 0.228%, 0.587%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
+| static IR drop, PLL supply | 2% | 0.64% | sign-off, top |
+| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +67.1 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
 | tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 21,907 logic cells; 27,917 placed | sign-off, tile; own floorplan check |
-| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,478 synthesized; 33,063 placed (75.6 um layout; release 1.0 33,187) | sign-off, top; own floorplan check |
-| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`, release 1.0); 256,399 placed (75.6 um layout), 18.7% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
+| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,478 synthesized; 33,064 placed (release 1.0: 33,187) | sign-off, top; own floorplan check |
+| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`); 256,400 placed, 18.7% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
 | mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20); sign-off set aside 8 (tile) and 10 (top) by rule without proof and drew others | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
 | DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break; the SRAM and the PLL are black boxes taken as their LEF pins, and the top's LVS traces the tiles to their pins only) | sign-off |
