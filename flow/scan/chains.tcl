@@ -184,6 +184,27 @@ proc scan_settle_ends {order window} {
   return $order
 }
 
+# Whether a buffer reaches the port through buffers alone
+proc scan_port_path {inst port_name} {
+  while {[string match BUF* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set inst [[lindex $loads 0] getInst]
+  }
+  return 0
+}
+
 # One chain from scan_in[index] through the ordered registers to
 # scan_out[index]. A buffer from the last register drives the output port.
 proc scan_link {order index} {
@@ -240,6 +261,19 @@ proc scan_link {order index} {
     }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] $name]
     [$buffer findITerm Y] connect $out_net
+  } else {
+    # Repair after the first link may have hung loads of the old last
+    # register behind this buffer. They go back to the buffer's input before
+    # the buffer moves to the chain's new end, or they would follow the scan
+    # path.
+    set port_name "$scan_out_port\[$index\]"
+    set input [[$buffer findITerm A] getNet]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [scan_port_path [$iterm getInst] $port_name]} continue
+      $iterm disconnect
+      $iterm connect $input
+      puts "scan: [[$iterm getInst] getName] moved back from behind $name"
+    }
   }
   [$buffer findITerm A] connect $from
   lassign [scan_center [lindex $order end]] x y

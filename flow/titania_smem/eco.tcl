@@ -317,7 +317,15 @@ puts [format "setup with the tile pins at their budgets after the slew repair: %
   [worst_slack -corner slow -max]]
 sta::remove_delay_slew_annotations
 
+# Hold buffers gather in the rows over the tile pins they pad, where the
+# router could not reach every pin, so each keeps a free site either side.
+set hold_buffers [lmap inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  $inst getName
+}]
+set_placement_padding -instances $hold_buffers -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $hold_buffers -left 0 -right 0
 check_placement -verbose
 
 # The router keeps the wires of a net whose pins have moved, so the wires
@@ -337,11 +345,21 @@ global_route -end_incremental
 
 set signal_bottom [lindex [split $signal_layers -] 0]
 set signal_top [lindex [split $signal_layers -] end]
-detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
-  -output_drc $reports/eco_drc.rpt -verbose 1
+# The hold buffers crowd the tile north pins, where one call can stop with
+# markers left; a further call goes on from its wires.
 set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]]
+for {set call 1} {$call <= 3} {incr call} {
+  file delete -force $reports/eco_drc.rpt
+  detailed_route -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+    -output_drc $reports/eco_drc.rpt -verbose 1
+  set markers 0
+  if {[file exists $reports/eco_drc.rpt]} {
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]]
+  }
+  puts "detailed route call $call: $markers markers"
+  if {$markers == 0} {
+    break
+  }
 }
 
 # fill
