@@ -84,14 +84,23 @@ module smem_write_queue #(
 
   // Withhold for the next cycle. A word counts as held until the SRAM has
   // written it, including the cycle it spends in the command register, so
-  // the next state does not wait for this cycle's grant, which is late.
+  // the next state does not wait for this cycle's grant, which is late. In a
+  // withheld cycle no read is granted, so the head word is certain to issue:
+  // the age term then looks at the word behind it, and an aged word withholds
+  // the bank for one cycle only.
+  logic       head_leaves;
   logic [2:0] held_count;
+  logic [2:0] aged_count;
+  logic [1:0] aged_slot;
   logic [4:0] head_wait;
   logic       withhold_next;
 
+  assign head_leaves = withhold_q && waiting_q != 3'd0;
   assign held_count = waiting_q + 3'(push);
-  assign head_wait = cycle - slot_stamp[head_q];
-  assign withhold_next = held_count >= 3'(WITHHOLD_LEVEL) || (waiting_q != 3'd0 && head_wait >= 5'(MAX_WAIT));
+  assign aged_count = waiting_q - 3'(head_leaves);
+  assign aged_slot = head_q + 2'(head_leaves);
+  assign head_wait = cycle - slot_stamp[aged_slot];
+  assign withhold_next = held_count >= 3'(WITHHOLD_LEVEL) || (aged_count != 3'd0 && head_wait >= 5'(MAX_WAIT));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

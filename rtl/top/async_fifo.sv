@@ -1,7 +1,8 @@
-// Gray-pointer FIFO between two clock domains. Each side clears its own
-// pointer while its link is down and shows the FIFO as full (writer) or empty
-// (reader) meanwhile, so a reset of either domain empties the FIFO as a whole
-// and no side ever uses a pointer from before the other side's reset.
+// Gray-pointer FIFO between two clock domains. While its link is down a side
+// shows the FIFO as full (writer) or empty (reader) and holds its pointer,
+// which it clears only when its link says that the other side has stopped
+// reading it. A reset of either domain so empties the FIFO as a whole, and
+// no side ever sees a pointer jump while it uses the crossing.
 // wr_ready asks for room for ROOM entries; a write is taken whenever there is
 // room for one.
 module async_fifo #(
@@ -12,13 +13,16 @@ module async_fifo #(
   input  logic             scan_en,
 
   input  logic             wr_clk,
+  input  logic             wr_rst_n,
   input  logic             wr_link_up,
+  input  logic             wr_clear,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
 
   input  logic             rd_clk,
   input  logic             rd_link_up,
+  input  logic             rd_clear,
   input  logic             rd_en,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data
@@ -54,12 +58,14 @@ module async_fifo #(
 
   assign wr_level = wr_pointer - rd_pointer_seen;
   assign wr_full = wr_level[POINTER_BITS-1];
-  assign wr_accept = wr_en && wr_link_up && !wr_full;
+  // The write side's own reset stops a write on its first edge, before the
+  // link has fallen.
+  assign wr_accept = wr_en && wr_rst_n && wr_link_up && !wr_full;
   assign wr_ready = wr_link_up && int'(wr_level) <= DEPTH - ROOM;
   assign wr_pointer_next = wr_pointer + 1'b1;
 
   always_ff @(posedge wr_clk) begin
-    if (!wr_link_up) begin
+    if (wr_clear) begin
       wr_pointer <= '0;
       wr_gray <= '0;
     end else if (wr_accept) begin
@@ -104,7 +110,7 @@ module async_fifo #(
   assign rd_pointer_next = rd_pointer + 1'b1;
 
   always_ff @(posedge rd_clk) begin
-    if (!rd_link_up) begin
+    if (rd_clear) begin
       rd_pointer <= '0;
       rd_gray <= '0;
     end else if (rd_en && rd_valid) begin

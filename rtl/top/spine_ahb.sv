@@ -36,9 +36,9 @@ module spine_ahb
   input  logic [7:0]       release_error,
   input  logic [7:0][7:0]  full_gray,
 
-  // TILE_CLEAR towards the core domain
+  // TILE_STATUS clears towards the core domain
   output logic             clear_load,
-  output logic [7:0]       clear_mask,
+  output logic [7:0][8:0]  clear_mask,
   input  logic             clear_busy,
 
   // PLL settings towards the reference domain, and lock from it
@@ -61,7 +61,6 @@ module spine_ahb
   localparam logic [9:0] WORD_STATUS      = 10'h00C;
   localparam logic [9:0] WORD_IRQ_ENABLE  = 10'h00D;
   localparam logic [6:0] WORD_TILE_STATUS = 7'h02;
-  localparam logic [9:0] WORD_TILE_CLEAR  = 10'h018;
   localparam logic [9:0] WORD_PLL_CTRL    = 10'h01C;
   localparam logic [9:0] WORD_PLL_STATUS  = 10'h01D;
 
@@ -339,14 +338,16 @@ module spine_ahb
     full_previous <= full_sync;
   end
 
-  // The core domain's records mean nothing while it is in reset, when its
-  // clock may not have run since power-up, so they read zero until the
-  // crossing is open.
-  logic [7:0][7:0] failed_view;
-  logic [7:0]      release_view;
+  // The core domain's records and counts mean nothing while it is in reset,
+  // when its clock may not have run since power-up, so the fields built from
+  // them read zero until the crossing is open.
+  logic [7:0][7:0]  failed_view;
+  logic [7:0]       release_view;
+  logic [15:0][2:0] level_view;
 
   assign failed_view = link_up ? failed_sync : '0;
   assign release_view = link_up ? release_sync : '0;
+  assign level_view = link_up ? in_use : '0;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -404,18 +405,23 @@ module spine_ahb
   assign status_view = {status_full, 4'b0, |release_view, |failed_view, status_refused, status_invalid};
   assign enable_view = {irq_enable[4], 4'b0, irq_enable[3:0]};
 
-  // TILE_CLEAR, gathered while an earlier clear is still crossing
-  logic [7:0] clear_pending;
-  logic       clear_launch;
+  // TILE_STATUS clears, one mask of failed and release error bits per tile,
+  // gathered while an earlier clear is still crossing
+  logic [7:0][8:0] clear_pending;
+  logic            clear_launch;
+  logic            tile_status_write;
 
   assign clear_launch = clear_load && !clear_busy;
+  assign tile_status_write = register_write && data_word[9:3] == WORD_TILE_STATUS;
 
   always_ff @(posedge clk_fab) begin
     if (!fab_rst_n) begin
       clear_pending <= '0;
     end else begin
-      clear_pending <= (clear_launch ? 8'd0 : clear_pending)
-                       | (register_write && data_word == WORD_TILE_CLEAR ? ahb_hwdata[7:0] : 8'd0);
+      for (int t = 0; t < 8; t++) begin
+        clear_pending[t] <= (clear_launch ? 9'd0 : clear_pending[t])
+                            | (tile_status_write && data_word[2:0] == 3'(t) ? ahb_hwdata[8:0] : 9'd0);
+      end
     end
   end
 
@@ -469,7 +475,7 @@ module spine_ahb
         WORD_PLL_STATUS:  read_data = {31'b0, lock_sync};
         default: begin
           if (data_word[9:3] == WORD_TILE_STATUS) begin
-            read_data = {full_count[read_tile], 1'b0, in_use[{1'b1, read_tile}], 1'b0, in_use[{1'b0, read_tile}],
+            read_data = {full_count[read_tile], 1'b0, level_view[{1'b1, read_tile}], 1'b0, level_view[{1'b0, read_tile}],
                          7'b0, release_view[read_tile], failed_view[read_tile]};
           end
         end

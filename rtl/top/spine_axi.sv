@@ -57,7 +57,9 @@ module spine_axi
   logic ar_counted_q;
   logic last_counted_q;
 
-  assign dropping_next = !core_up || dropping && !(outstanding == 9'd0 && !ar_counted_q && !ar_transfer);
+  // Dropping ends only with no read outstanding and no AR presented, since an
+  // AR presented in the core reset belongs to a read from before it.
+  assign dropping_next = !core_up || dropping && !(outstanding == 9'd0 && !ar_counted_q && !axi_arvalid);
 
   always_ff @(posedge clk_noc) begin
     if (!noc_rst_n) begin
@@ -77,7 +79,7 @@ module spine_axi
   logic          ar_clk;
   read_request_t ar_request;
 
-  assign request_pop = request_valid && !dropping && (!axi_arvalid || axi_arready);
+  assign request_pop = request_valid && core_up && !dropping && (!axi_arvalid || axi_arready);
 
   always_ff @(posedge clk_noc) begin
     if (!noc_rst_n) begin

@@ -10,6 +10,7 @@ module spine_descriptors
   input  logic             core_rst_n,
   input  logic             scan_en,
   input  logic             link_up,
+  input  logic             counts_clear,
 
   // descriptor FIFO read side
   input  logic             fifo_valid,
@@ -149,28 +150,28 @@ module spine_descriptors
     // queue counts
     gray_counter #(.WIDTH(3)) u_accepted_uni (
       .clk       (clk_core),
-      .clear     (!core_rst_n),
+      .clear     (counts_clear),
       .increment (deliver_tile[t] && !root.multicast),
       .gray      (accepted_gray[t])
     );
 
     gray_counter #(.WIDTH(3)) u_accepted_mc (
       .clk       (clk_core),
-      .clear     (!core_rst_n),
+      .clear     (counts_clear),
       .increment (deliver_tile[t] && root.multicast),
       .gray      (accepted_gray[8 + t])
     );
 
     gray_counter #(.WIDTH(3)) u_taken_uni (
       .clk       (clk_core),
-      .clear     (!core_rst_n),
+      .clear     (counts_clear),
       .increment (taken_uni_q[t]),
       .gray      (taken_gray[t])
     );
 
     gray_counter #(.WIDTH(3)) u_taken_mc (
       .clk       (clk_core),
-      .clear     (!core_rst_n),
+      .clear     (counts_clear),
       .increment (taken_mc_q[t]),
       .gray      (taken_gray[8 + t])
     );

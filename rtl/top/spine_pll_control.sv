@@ -46,7 +46,12 @@ module spine_pll_control (
     end
   end
 
-  assign pll_enable = setting_q[0] && ref_rst_n;
+  // The enable is registered, so that it changes only on a reference edge
+  // even when the reset is asserted between edges.
+  always_ff @(posedge clk_ref) begin
+    pll_enable <= setting_q[0] && ref_rst_n;
+  end
+
   assign pll_fb_div = setting_q[7:1];
 
   // lock settles 1.2 ns after a reference edge and is taken on the next one

@@ -1,9 +1,10 @@
 // Status records of the tiles, kept in the core domain for the AHB
-// registers: failed semaphores and release errors, which stay set until a
-// TILE_CLEAR, and a Gray count of FULL posts.
+// registers: failed semaphores and release errors, which stay set until
+// software writes them as 1 to TILE_STATUS, and a Gray count of FULL posts.
 module spine_tile_status (
   input  logic            clk_core,
   input  logic            core_rst_n,
+  input  logic            counts_clear,
 
   // tile status ports
   input  logic [7:0]      stat_post_valid,
@@ -11,11 +12,11 @@ module spine_tile_status (
   input  logic [7:0]      stat_post_failed,
   input  logic [7:0]      stat_release_err,
 
-  // TILE_CLEAR from the fab domain
+  // TILE_STATUS clears from the fab domain
   input  logic            clk_fab,
   input  logic            fab_rst_n,
   input  logic            clear_load,
-  input  logic [7:0]      clear_mask,
+  input  logic [7:0][8:0] clear_mask,
   output logic            clear_busy,
 
   output logic [7:0][7:0] failed,
@@ -45,10 +46,10 @@ module spine_tile_status (
   end
 
   // clear request
-  logic       clear_now;
-  logic [7:0] clear_tiles;
+  logic            clear_now;
+  logic [7:0][8:0] clear_bits;
 
-  qualified_sync #(.WIDTH(8)) u_clear_sync (
+  qualified_sync #(.WIDTH(72)) u_clear_sync (
     .src_clk   (clk_fab),
     .src_rst_n (fab_rst_n),
     .src_load  (clear_load),
@@ -57,15 +58,15 @@ module spine_tile_status (
     .dst_clk   (clk_core),
     .dst_rst_n (core_rst_n),
     .dst_load  (clear_now),
-    .dst_data  (clear_tiles)
+    .dst_data  (clear_bits)
   );
 
   // records and counts; an event in the cycle of a clear is kept
   for (genvar t = 0; t < 8; t++) begin : g_tile
-    logic clear_tile;
-    logic post_failed;
+    logic [8:0] clear_tile;
+    logic       post_failed;
 
-    assign clear_tile = clear_now && clear_tiles[t];
+    assign clear_tile = clear_now ? clear_bits[t] : 9'd0;
     assign post_failed = post_valid_q[t] && post_failed_q[t];
 
     always_ff @(posedge clk_core) begin
@@ -73,14 +74,14 @@ module spine_tile_status (
         failed[t] <= '0;
         release_error[t] <= 1'b0;
       end else begin
-        failed[t] <= (clear_tile ? 8'd0 : failed[t]) | (post_failed ? 8'(1) << post_sem_q[t] : 8'd0);
-        release_error[t] <= !clear_tile && release_error[t] || release_err_q[t];
+        failed[t] <= failed[t] & ~clear_tile[7:0] | (post_failed ? 8'(1) << post_sem_q[t] : 8'd0);
+        release_error[t] <= !clear_tile[8] && release_error[t] || release_err_q[t];
       end
     end
 
     gray_counter #(.WIDTH(8)) u_full_count (
       .clk       (clk_core),
-      .clear     (!core_rst_n),
+      .clear     (counts_clear),
       .increment (post_valid_q[t] && !post_failed_q[t]),
       .gray      (full_gray[t])
     );

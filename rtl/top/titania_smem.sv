@@ -269,12 +269,16 @@ module titania_smem
   // reset handshakes, fab with core and core with NoC
   logic fab_ack;
   logic fab_link_up;
+  logic fab_clear;
   logic core_fab_ack;
   logic core_fab_link_up;
+  logic core_fab_clear;
   logic core_noc_ack;
   logic core_noc_link_up;
+  logic core_noc_clear;
   logic noc_ack;
   logic noc_link_up;
+  logic noc_clear;
 
   domain_link u_fab_link (
     .clk      (clk_fab),
@@ -282,16 +286,19 @@ module titania_smem
     .peer_up  (core_up_fab),
     .peer_ack (core_fab_ack),
     .ack      (fab_ack),
-    .link_up  (fab_link_up)
+    .link_up  (fab_link_up),
+    .clear    (fab_clear)
   );
 
-  domain_link u_core_fab_link (
+  // The core's ack stays low for six core cycles at least, two fabric cycles.
+  domain_link #(.ACK_STAGES(4)) u_core_fab_link (
     .clk      (clk_core),
     .rst_n    (core_rst_n),
     .peer_up  (fab_up_core),
     .peer_ack (fab_ack),
     .ack      (core_fab_ack),
-    .link_up  (core_fab_link_up)
+    .link_up  (core_fab_link_up),
+    .clear    (core_fab_clear)
   );
 
   domain_link u_core_noc_link (
@@ -300,7 +307,8 @@ module titania_smem
     .peer_up  (noc_up_core),
     .peer_ack (noc_ack),
     .ack      (core_noc_ack),
-    .link_up  (core_noc_link_up)
+    .link_up  (core_noc_link_up),
+    .clear    (core_noc_clear)
   );
 
   domain_link u_noc_link (
@@ -309,8 +317,20 @@ module titania_smem
     .peer_up  (core_up_noc),
     .peer_ack (core_noc_ack),
     .ack      (noc_ack),
-    .link_up  (noc_link_up)
+    .link_up  (noc_link_up),
+    .clear    (noc_clear)
   );
+
+  // The core's Gray counts restart from zero after a core reset, once the
+  // fab side has stopped reading them.
+  logic counts_stale;
+  logic counts_clear;
+
+  always_ff @(posedge clk_core) begin
+    counts_stale <= !core_rst_n || counts_stale && !core_fab_clear;
+  end
+
+  assign counts_clear = counts_stale && core_fab_clear;
 
   // descriptor FIFO, fab to core
   logic        desc_push;
@@ -326,12 +346,15 @@ module titania_smem
   ) u_desc_fifo (
     .scan_en    (scan_en),
     .wr_clk     (clk_fab),
+    .wr_rst_n   (fab_rst_n),
     .wr_link_up (fab_link_up),
+    .wr_clear   (fab_clear),
     .wr_en      (desc_push),
     .wr_data    (desc_entry),
     .wr_ready   (desc_ready),
     .rd_clk     (clk_core),
     .rd_link_up (core_fab_link_up),
+    .rd_clear   (core_fab_clear),
     .rd_en      (desc_fifo_pop),
     .rd_valid   (desc_fifo_valid),
     .rd_data    (desc_fifo_entry)
@@ -352,12 +375,15 @@ module titania_smem
   ) u_ar_fifo (
     .scan_en    (scan_en),
     .wr_clk     (clk_core),
+    .wr_rst_n   (core_rst_n),
     .wr_link_up (core_noc_link_up),
+    .wr_clear   (core_noc_clear),
     .wr_en      (ar_push),
     .wr_data    (ar_entry),
     .wr_ready   (ar_ready),
     .rd_clk     (clk_noc),
     .rd_link_up (noc_link_up),
+    .rd_clear   (noc_clear),
     .rd_en      (ar_fifo_pop),
     .rd_valid   (ar_fifo_valid),
     .rd_data    (ar_fifo_entry)
@@ -378,12 +404,15 @@ module titania_smem
   ) u_r_fifo (
     .scan_en    (scan_en),
     .wr_clk     (clk_noc),
+    .wr_rst_n   (noc_rst_n),
     .wr_link_up (noc_link_up),
+    .wr_clear   (noc_clear),
     .wr_en      (r_push),
     .wr_data    (r_entry),
     .wr_ready   (r_ready),
     .rd_clk     (clk_core),
     .rd_link_up (core_noc_link_up),
+    .rd_clear   (core_noc_clear),
     .rd_en      (r_fifo_pop),
     .rd_valid   (r_fifo_valid),
     .rd_data    (r_fifo_entry)
@@ -432,7 +461,7 @@ module titania_smem
   logic [7:0]       release_error;
   logic [7:0][7:0]  full_gray;
   logic             clear_load;
-  logic [7:0]       clear_mask;
+  logic [7:0][8:0]  clear_mask;
   logic             clear_busy;
 
   spine_ahb u_ahb (
@@ -475,6 +504,7 @@ module titania_smem
     .core_rst_n     (core_rst_n),
     .scan_en        (scan_en),
     .link_up        (core_fab_link_up),
+    .counts_clear   (counts_clear),
     .fifo_valid     (desc_fifo_valid),
     .fifo_entry     (desc_fifo_entry),
     .fifo_pop       (desc_fifo_pop),
@@ -606,6 +636,7 @@ module titania_smem
   spine_tile_status u_tile_status (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .counts_clear     (counts_clear),
     .stat_post_valid  (tile_stat_post_valid),
     .stat_post_sem    (tile_stat_post_sem),
     .stat_post_failed (tile_stat_post_failed),
