@@ -256,10 +256,12 @@ package smem_model_pkg;
     bit status_full = 0;
 
     // The fab side counts FULL events only while the descriptor crossing is
-    // open, so one that comes during a fab reset or the eight fabric cycles
-    // after it may be missed.
+    // open, so one that comes during a fab reset or before the crossing has
+    // reopened after it may be missed. STATUS[8] follows a FULL edge two to
+    // four fabric cycles late.
     bit status_full_unsure = 0;
     real full_events_open_ns = 0;
+    real last_full_ns = -1.0e6;
     int accepted_pushes = 0;
 
     int outstanding[NUM_TILES];
@@ -653,6 +655,7 @@ package smem_model_pkg;
       sem.clear();
       sem.state = SEM_FULL;
       full_count[tile]++;
+      last_full_ns = $realtime;
       if ($realtime < full_events_open_ns) begin
         status_full_unsure = 1;
       end else begin
@@ -667,6 +670,15 @@ package smem_model_pkg;
         sem.clear();
       end else begin
         release_error[tile] = 1;
+      end
+    endfunction
+
+    // TILE_STATUS[t]: a write clears the failed bits [7:0] and the release
+    // error bit [8] that it sets to 1; the other fields are read-only
+    function void tile_status_written(int tile, logic [31:0] value);
+      failed_record[tile] &= ~value[7:0];
+      if (value[8]) begin
+        release_error[tile] = 0;
       end
     endfunction
 
@@ -804,6 +816,19 @@ package smem_model_pkg;
         if (d.tile_mask()[t]) begin
           for (int w = 0; w < BLOCK_WORDS; w++) begin
             memory[t][d.first_word(index) + w] = noc_word(d.read_address(index) + 48'(8 * w));
+            defined[t][d.first_word(index) + w] = 1;
+          end
+        end
+      end
+    endfunction
+
+    // A read lost to a NoC reset before any of its beats was accepted wrote
+    // nothing, so its block keeps the data it held. For blocks whose data the
+    // model knew before the read was issued.
+    function void words_kept(descriptor d, int index);
+      for (int t = 0; t < NUM_TILES; t++) begin
+        if (d.tile_mask()[t]) begin
+          for (int w = 0; w < BLOCK_WORDS; w++) begin
             defined[t][d.first_word(index) + w] = 1;
           end
         end

@@ -25,9 +25,10 @@ module axi_read_memory
   output logic         rlast
 );
 
-  // The NoC side learns of a core reset through a synchronizer, so an AR from
-  // the FIFO may still be presented this long after the core reset starts.
-  localparam real CORE_RESET_SKEW_NS = 4 * 0.833;
+  // The NoC side learns of a core reset through a synchronizer, so an AR
+  // taken from the FIFO in the two NoC cycles after rst_core_n falls may
+  // still be presented, and is first seen here on the third edge at most.
+  localparam int CORE_RESET_SKEW_CYCLES = 3;
 
   typedef struct {
     fill_read read;
@@ -51,6 +52,10 @@ module axi_read_memory
   int cycles_since_release = 0;
   bit flushed = 0;
   bit first_read_open = 0;
+
+  // last acceptance of each ID and address, so that a read issued again
+  // after a core reset shows
+  real accepted_ns[logic [56:0]];
 
   assign arready = arready_q & rst_n;
   assign rvalid = rvalid_q & rst_n;
@@ -117,6 +122,10 @@ module axi_read_memory
     end
   endfunction
 
+  function automatic bit presented_before_core_reset();
+    return core_reset_ns >= 0 && ar_first_ns <= core_reset_ns + CORE_RESET_SKEW_CYCLES * noc_period_ns() + 0.001;
+  endfunction
+
   function automatic void take_address();
     if (!checks_armed) begin
       held_ar = 0;
@@ -135,9 +144,10 @@ module axi_read_memory
     end
     if (!held_ar) begin
       ar_first_ns = $realtime;
-      if ($realtime > core_reset_ns + CORE_RESET_SKEW_NS && model.orphan_reads > 0) begin
-        report_error($sformatf("new AR 0x%012h while %0d reads from before the core reset are open",
-                               araddr, model.orphan_reads));
+      if (!presented_before_core_reset() && model.orphan_reads > 0) begin
+        report_error($sformatf("new AR 0x%012h ID 0x%03h %0.3f ns after rst_core_n fell, while %0d reads %s",
+                               araddr, arid, $realtime - core_reset_ns, model.orphan_reads,
+                               "from before the core reset are open"));
       end
     end
     if (arready_q !== 1'b1) begin
@@ -163,7 +173,12 @@ module axi_read_memory
         report_error($sformatf("AR ID 0x%03h reused while its read is outstanding", arid));
       end
     end
-    if (ar_first_ns <= core_reset_ns + CORE_RESET_SKEW_NS && core_reset_ns >= 0) begin
+    if (accepted_ns.exists({arid, araddr}) && accepted_ns[{arid, araddr}] < core_reset_ns) begin
+      report_error($sformatf("AR ID 0x%03h address 0x%012h issued again after the core reset at %0.3f ns, %s %0.3f ns",
+                             arid, araddr, core_reset_ns, "first accepted at", accepted_ns[{arid, araddr}]));
+    end
+    accepted_ns[{arid, araddr}] = $realtime;
+    if (presented_before_core_reset()) begin
       entry.read = model.orphan_issued(arid, araddr);
     end else begin
       entry.read = model.read_issued(arid, araddr);

@@ -6,6 +6,10 @@ package bench_pkg;
 
   cluster_model model;
 
+  // NoC clock phases, which a run may stretch for a while
+  real noc_low_ns = 0.416;
+  real noc_high_ns = 0.417;
+
   // Run control
   string test_name;
   bit checks_armed = 0;
@@ -143,6 +147,10 @@ package bench_pkg;
       end
     end
     return 1;
+  endfunction
+
+  function automatic real noc_period_ns();
+    return noc_low_ns + noc_high_ns;
   endfunction
 
   // 16-byte operand address of word w of buffer b

@@ -23,6 +23,7 @@ package bench_program_pkg;
   localparam logic [11:0] REG_STATUS = 12'h030;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h034;
   localparam logic [11:0] REG_TILE_STATUS = 12'h040;
+  // withdrawn: reads zero and ignores writes
   localparam logic [11:0] REG_TILE_CLEAR = 12'h060;
   localparam logic [11:0] REG_PLL_CTRL = 12'h070;
   localparam logic [11:0] REG_PLL_STATUS = 12'h074;
@@ -199,8 +200,10 @@ package bench_program_pkg;
     endfunction
 
     task check_status(string what);
-      reg_check(REG_STATUS, expected_status(), model.status_full_unsure && !model.status_full ? 32'h0000_000F
-                                                                                              : 32'h0000_010F, what);
+      bit full_unsure;
+      full_unsure = model.status_full_unsure && !model.status_full
+                    || $realtime - model.last_full_ns < 4 * FAB_PERIOD_NS;
+      reg_check(REG_STATUS, expected_status(), full_unsure ? 32'h0000_000F : 32'h0000_010F, what);
     endtask
 
     // Queue levels are checked only where the model knows them
@@ -241,13 +244,15 @@ package bench_program_pkg;
       end
     endtask
 
-    // The records clear within 16 fabric cycles of the write
+    // Software reads TILE_STATUS of each tile and writes back the failed and
+    // release error bits it read, which clears them within 16 fabric cycles
     task clear_tiles(logic [7:0] tiles);
-      reg_write(REG_TILE_CLEAR, {24'h0, tiles});
+      logic [31:0] value;
       for (int t = 0; t < NUM_TILES; t++) begin
         if (tiles[t]) begin
-          model.failed_record[t] = '0;
-          model.release_error[t] = 0;
+          reg_read(REG_TILE_STATUS + 12'(4 * t), value);
+          reg_write(REG_TILE_STATUS + 12'(4 * t), {23'h0, value[8:0]});
+          model.tile_status_written(t, {23'h0, value[8:0]});
         end
       end
       #(16 * FAB_PERIOD_NS);
@@ -774,7 +779,51 @@ package bench_program_pkg;
       read_job(0, 6, 4, 0, 0, 4);
       wait_macs(2000.0, "read of the last block");
 
+      lone_word_withhold();
       withhold_each_bank();
+    endtask
+
+    // Both ports read one address in every cycle, and a one-block fill puts a
+    // single word into one of its two banks (the block's last bank). Once
+    // that word has waited 16 cycles the bank is withheld for exactly one
+    // cycle, in which the merged read is retried on both ports.
+    task lone_word_withhold();
+      mac_job job;
+      descriptor fill;
+      logic [15:0] banks;
+      logic [10:0] address;
+      int bank;
+      axi_latency_min = 8;
+      axi_latency_max = 8;
+      release_job(0, 6);
+      wait_macs(2000.0, "release");
+      fill = make(next_source(), 1, 1, 24'd0, 6, 2, 6, 1, 0, 0);
+      bank = bank_map::bank_of_word(fill.first_word(0) + BLOCK_WORDS - 1);
+      banks = '0;
+      banks[bank] = 1'b1;
+      banks[(bank + 1) % NUM_BANKS] = 1'b1;
+      address = address_on_banks(0, 64, banks);
+
+      job = new(JOB_HAMMER);
+      job.add_pair(1, address, 1, address);
+      hammer_retries[0] = 0;
+      mac_stop[0] = 0;
+      queue_job(0, job);
+      #100.0;
+      push_retry(fill);
+      wait_full(0, 6, 5000.0);
+      #20.0;
+      mac_stop[0] = 1;
+      wait_macs(2000.0, "hammer on one address");
+      mac_stop[0] = 0;
+      if (hammer_retries[0] != 2) begin
+        report_error($sformatf({"lone fill word in bank %0d: %0d responses to the merged read 0x%03h retried, ",
+                                "expected 2 (one withheld cycle on both ports)"}, bank, hammer_retries[0], address));
+      end
+      read_job(0, 6, 4, 0, 0, 8);
+      wait_macs(2000.0, "read of the lone block");
+      axi_latency_min = 8;
+      axi_latency_max = 40;
     endtask
 
     // An operand address among the first words of a buffer whose two banks
@@ -904,8 +953,8 @@ package bench_program_pkg;
       check_tile_status(3, "failed fill");
       check_status("failed fill");
       clear_tiles(8'h08);
-      check_tile_status(3, "after TILE_CLEAR");
-      check_status("after TILE_CLEAR");
+      check_tile_status(3, "after the TILE_STATUS clear");
+      check_status("after the TILE_STATUS clear");
 
       push_retry(unicast_fill(3, 3, 8));
       read_job(3, 3, 32);
@@ -931,7 +980,7 @@ package bench_program_pkg;
       check_tile_status(3, "release error");
       check_status("release error");
       clear_tiles(8'h08);
-      check_tile_status(3, "after TILE_CLEAR");
+      check_tile_status(3, "after the TILE_STATUS clear");
     endtask
 
     // A release of a semaphore that is EMPTY, and then of one that is FILLING
@@ -1245,7 +1294,7 @@ package bench_program_pkg;
       check_all_status("error beats");
       expect_irq(1'b1, "failed semaphore");
       clear_tiles(8'hFF);
-      check_status("after TILE_CLEAR");
+      check_status("after the TILE_STATUS clear");
       expect_irq(1'b0, "records cleared");
       reg_write(REG_IRQ_ENABLE, 32'h0);
 
@@ -1323,9 +1372,75 @@ package bench_program_pkg;
       end
       check_all_status("every semaphore failed");
       clear_tiles(8'h5A);
-      check_all_status("TILE_CLEAR of tiles 1, 3, 4 and 6");
+      check_all_status("TILE_STATUS clear of tiles 1, 3, 4 and 6");
       clear_tiles(8'hA5);
-      check_all_status("TILE_CLEAR of the other tiles");
+      check_all_status("TILE_STATUS clear of the other tiles");
+
+      failure_after_status_read();
+    endtask
+
+    // A fill whose data the memory holds back fails after software has read
+    // TILE_STATUS. Writing back the bits that were read, none of them set,
+    // and writing the withdrawn TILE_CLEAR 200 ns after the read must leave
+    // the failure for the next read. Writes of 1 then clear the failed and
+    // release error bits one at a time.
+    task failure_after_status_read();
+      descriptor fill;
+      logic [31:0] seen;
+      logic [31:0] value;
+      real read_ns;
+      int issued;
+      axi_hold_beats = 1;
+      issued = model.reads_issued;
+      fill = unicast_fill(2, 7, 1);
+      axi_error_rules.push_back('{address: fill.read_address(0), beat: 0, response: 2'd2});
+      push_retry(fill);
+      wait_reads_issued(issued + 1, 2000.0);
+      #20.0;
+      reg_read(REG_TILE_STATUS + 12'h8, seen);
+      read_ns = $realtime;
+      if (seen[8:0] !== 9'h0) begin
+        report_error($sformatf("TILE_STATUS[2] = 0x%08h before the held fill could fail", seen));
+      end
+
+      #40.0;
+      axi_hold_beats = 0;
+      #(read_ns + 200.0 - $realtime);
+      reg_write(REG_TILE_STATUS + 12'h8, {23'h0, seen[8:0]});
+      model.tile_status_written(2, {23'h0, seen[8:0]});
+      reg_write(REG_TILE_CLEAR, 32'h0000_0004);
+      #(16 * FAB_PERIOD_NS);
+      wait_settled(10000.0, "failure after the TILE_STATUS read");
+      if (!model.failed_record[2][7]) begin
+        report_error("tile 2 semaphore 7 should have failed");
+      end
+      reg_read(REG_TILE_STATUS + 12'h8, value);
+      if (value[7] !== 1'b1) begin
+        report_error($sformatf({"TILE_STATUS[2] = 0x%08h: the failure of semaphore 7 ended after TILE_STATUS was read ",
+                                "and was lost to the clear of what was read"}, value));
+      end
+      check_tile_status(2, "failure after the TILE_STATUS read");
+      check_status("failure after the TILE_STATUS read");
+
+      // a release error beside it, then one bit cleared at a time
+      release_job(2, 7);
+      wait_macs(2000.0, "release error");
+      #(8 * FAB_PERIOD_NS);
+      check_tile_status(2, "failed and release error");
+      reg_write(REG_TILE_STATUS + 12'h8, 32'h0000_0080);
+      model.tile_status_written(2, 32'h0000_0080);
+      #(16 * FAB_PERIOD_NS);
+      check_tile_status(2, "W1C of TILE_STATUS[2] bit 7");
+      check_status("W1C of TILE_STATUS[2] bit 7");
+      reg_write(REG_TILE_STATUS + 12'h8, 32'h0000_0100);
+      model.tile_status_written(2, 32'h0000_0100);
+      #(16 * FAB_PERIOD_NS);
+      check_tile_status(2, "W1C of TILE_STATUS[2] bit 8");
+      check_status("W1C of TILE_STATUS[2] bit 8");
+
+      push_retry(unicast_fill(2, 7, 1));
+      read_job(2, 7, 4);
+      wait_macs(5000.0, "fill after the cleared failure");
     endtask
 
     // Register map
@@ -1388,8 +1503,8 @@ package bench_program_pkg;
       reg_check(REG_PLL_STATUS, 32'h1, 32'h1, "write to PLL_STATUS");
 
       // unmapped addresses read zero and ignore writes
-      unmapped = '{12'h004, 12'h008, 12'h00C, 12'h02C, 12'h038, 12'h03C, 12'h064, 12'h06C, 12'h078,
-                   12'h07C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
+      unmapped = '{12'h004, 12'h008, 12'h00C, 12'h02C, 12'h038, 12'h03C, REG_TILE_CLEAR, 12'h064, 12'h06C,
+                   12'h078, 12'h07C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
       foreach (unmapped[i]) begin
         reg_write(unmapped[i], 32'hFFFF_FFFF);
         reg_check(unmapped[i], 32'h0, '1, "unmapped");
@@ -1400,7 +1515,6 @@ package bench_program_pkg;
 
       // reading the push register pushes nothing
       reg_read(REG_PUSH, value);
-      reg_read(REG_TILE_CLEAR, value);
       reg_check(REG_PUSH_STATUS, 32'h0, 32'h0000_FF03, "after reading DESC_PUSH");
 
       // the PLL keeps lock when PLL_CTRL is written with its own value
@@ -1448,7 +1562,9 @@ package bench_program_pkg;
       clear_status(32'h2);
       expect_irq(1'b0, "STATUS[1] cleared");
 
-      // a release error sets STATUS[3] until TILE_CLEAR
+      // A release error sets STATUS[3] until a 1 is written to its
+      // TILE_STATUS bit. Writes to the withdrawn TILE_CLEAR, and of 0 to the
+      // bit with 1 in every other, leave it.
       reg_write(REG_IRQ_ENABLE, 32'h8);
       release_job(3, 6);
       wait_macs(2000.0, "release error");
@@ -1456,11 +1572,18 @@ package bench_program_pkg;
       check_tile_status(3, "release error");
       check_status("release error");
       expect_irq(1'b1, "STATUS[3]");
+      reg_write(REG_TILE_CLEAR, 32'hFFFF_FFFF);
+      reg_write(REG_TILE_STATUS + 12'hC, 32'hFFFF_FEFF);
+      model.tile_status_written(3, 32'hFFFF_FEFF);
+      #(16 * FAB_PERIOD_NS);
+      check_tile_status(3, "TILE_STATUS[3] written with bit 8 clear, and TILE_CLEAR written");
+      check_status("TILE_STATUS[3] written with bit 8 clear, and TILE_CLEAR written");
       clear_tiles(8'h08);
-      check_status("TILE_CLEAR");
+      check_tile_status(3, "W1C of TILE_STATUS[3] bit 8");
+      check_status("W1C of TILE_STATUS[3] bit 8");
       expect_irq(1'b0, "STATUS[3] cleared");
 
-      // a failed fill sets STATUS[2] until TILE_CLEAR
+      // a failed fill sets STATUS[2] until its failed bit is written 1
       reg_write(REG_IRQ_ENABLE, 32'h4);
       begin
         descriptor fill;
@@ -1474,8 +1597,15 @@ package bench_program_pkg;
       check_tile_status(4, "failed fill");
       check_status("failed fill");
       expect_irq(1'b1, "STATUS[2]");
+      reg_write(REG_TILE_CLEAR, 32'h0000_0010);
+      reg_write(REG_TILE_STATUS + 12'h10, 32'hFFFF_FFFB);
+      model.tile_status_written(4, 32'hFFFF_FFFB);
+      #(16 * FAB_PERIOD_NS);
+      check_tile_status(4, "TILE_STATUS[4] written with bit 2 clear, and TILE_CLEAR written");
+      check_status("TILE_STATUS[4] written with bit 2 clear, and TILE_CLEAR written");
       clear_tiles(8'h10);
-      check_status("TILE_CLEAR");
+      check_tile_status(4, "W1C of TILE_STATUS[4] bit 2");
+      check_status("W1C of TILE_STATUS[4] bit 2");
       expect_irq(1'b0, "STATUS[2] cleared");
       reg_write(REG_IRQ_ENABLE, 32'h0);
 
@@ -1558,6 +1688,210 @@ package bench_program_pkg;
       wait_settled(10000.0, "refills after the core reset");
 
       short_core_resets();
+      full_status_across_core_reset();
+      queue_levels_across_core_reset();
+      core_reset_slow_noc();
+      ar_held_after_core_reset();
+    endtask
+
+    task measure_core_period(output real period);
+      real start;
+      @(posedge vif.clk_core);
+      start = $realtime;
+      @(posedge vif.clk_core);
+      period = $realtime - start;
+    endtask
+
+    // rst_core_n low for the given time from now, then the tiles ready again
+    task core_reset_pulse(real length_ns, string what);
+      vif.rst_core_n = 1'b0;
+      core_reset_seen();
+      #(length_ns);
+      vif.rst_core_n = 1'b1;
+      repeat (3) @(posedge vif.clk_core);
+      model.core_in_reset = 0;
+      allow_push_waits();
+      wait_tiles_ready(2000.0, what);
+      #(8 * FAB_PERIOD_NS);
+    endtask
+
+    // Reads of every tile flow, answered in 2 to 20 NoC cycles, when
+    // rst_core_n falls for 500 ps. The memory takes one more AR on the next
+    // NoC edge, then holds ARREADY low until the reads from before the reset
+    // have returned and 125 ns have passed. An AR that the spine presents
+    // after the reset may still be completed, but its beats must be dropped,
+    // so no new AR may follow it before they are back (the memory checks).
+    task ar_held_after_core_reset();
+      int issued;
+      real start;
+      axi_latency_min = 2;
+      axi_latency_max = 20;
+      axi_arready_mode = 0;
+      issued = model.reads_issued;
+      for (int t = 0; t < NUM_TILES; t++) begin
+        push_retry(unicast_fill(t, 4, 16));
+      end
+      wait_reads_issued(issued + 40, 5000.0);
+
+      @(negedge vif.clk_core);
+      axi_arready_mode = 2;
+      start = $realtime;
+      core_reset_pulse(0.5, "after a 500 ps core reset");
+      for (int t = 0; t < NUM_TILES; t++) begin
+        push_retry(unicast_fill(t, 4, 8));
+        read_job(t, 4, 32);
+      end
+      while (axi_outstanding != 0 || $realtime < start + 125.0) begin
+        @(posedge vif.clk_noc);
+      end
+      $display("ARREADY held low from %0.3f to %0.3f ns across a 500 ps core reset", start, $realtime);
+      axi_arready_mode = 0;
+      wait_macs(20000.0, "fills after the 500 ps core reset");
+      wait_settled(10000.0, "fills after the 500 ps core reset");
+    endtask
+
+    // Fills go FULL and are released, and software clears STATUS[8]. A core
+    // reset of 2 to 40 ns with nothing queued, falling just after a fabric
+    // edge, then clears the FULL counts, which is no FULL event: STATUS[8]
+    // stays clear and ahb_irq low.
+    task full_status_across_core_reset();
+      real lengths[3];
+      logic [31:0] value;
+      bit irq_seen;
+      lengths = '{2.0, 13.7, 40.0};
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+      foreach (lengths[i]) begin
+        push_retry(multicast_fill(5, 1));
+        for (int t = 0; t < NUM_TILES; t++) begin
+          read_job(t, 5, 4);
+        end
+        wait_macs(5000.0, "fill before a core reset");
+        wait_settled(5000.0, "fill before a core reset");
+        #(8 * FAB_PERIOD_NS);
+        reg_write(REG_IRQ_ENABLE, 32'h100);
+        clear_status(32'h103);
+        reg_check(REG_STATUS, 32'h0, 32'h103, "STATUS cleared before a core reset");
+
+        irq_seen = 0;
+        @(posedge vif.clk_fab);
+        #0.2;
+        fork
+          repeat (120) begin
+            @(posedge vif.clk_fab);
+            irq_seen |= vif.ahb_irq !== 1'b0;
+          end
+          core_reset_pulse(lengths[i], "after a core reset with nothing queued");
+        join
+        reg_read(REG_STATUS, value);
+        if (value[8] !== 1'b0 || irq_seen) begin
+          report_error($sformatf("core reset of %0.1f ns with nothing queued: STATUS = 0x%08h%s, no semaphore went FULL",
+                                 lengths[i], value, irq_seen ? " and ahb_irq rose" : ""));
+        end
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // Five descriptors delivered and started in the unicast queue of tile 6
+    // and in the multicast queues leave the reserved and taken counts at
+    // five. Across a core reset of 1 to 2.3 ns TILE_STATUS[6], read in every
+    // fabric cycle, must show both queue levels at zero, since nothing waits
+    // before, during or after the reset.
+    task queue_levels_across_core_reset();
+      real lengths[3];
+      descriptor fills[$];
+      lengths = '{1.0, 1.6, 2.3};
+      foreach (lengths[i]) begin
+        fills.delete();
+        for (int k = 0; k < 5; k++) begin
+          fills.push_back(make(next_source(), 1, 1, 24'd0, 0, k, 0, 0, 0, 6));
+          fills.push_back(make(next_source(), 1, 1, 24'd0, 5, k, 5, 0, 1, 0));
+        end
+        foreach (fills[k]) begin
+          push_retry(fills[k]);
+        end
+        foreach (fills[k]) begin
+          wait_closed(fills[k], 5000.0);
+        end
+        #(8 * FAB_PERIOD_NS);
+        check_tile_status(6, "five descriptors started in each queue");
+        fork
+          sample_queue_levels(6, 40, lengths[i]);
+          begin
+            repeat (12) @(posedge vif.clk_fab);
+            #0.3;
+            core_reset_pulse(lengths[i], "after a short core reset");
+          end
+        join
+      end
+    endtask
+
+    // TILE_STATUS[tile] read back to back, so that its data phase spans every
+    // fabric cycle; both queue levels must read zero in each
+    task sample_queue_levels(int tile, int cycles, real reset_length_ns);
+      logic [31:0] value;
+      int wrong;
+      wrong = 0;
+      while (ahb.busy) begin
+        @(posedge vif.clk_fab);
+      end
+      ahb.busy = 1;
+      @(negedge vif.clk_fab);
+      vif.ahb_hsel = 1'b1;
+      vif.ahb_hwrite = 1'b0;
+      vif.ahb_haddr = REG_TILE_STATUS + 12'(4 * tile);
+      vif.ahb_htrans = 2'b10;
+      @(posedge vif.clk_fab);
+      for (int i = 0; i < cycles; i++) begin
+        @(negedge vif.clk_fab);
+        value = vif.ahb_hrdata;
+        if (vif.ahb_hreadyout !== 1'b1 || value[18:16] !== 3'd0 || value[22:20] !== 3'd0) begin
+          if (wrong == 0) begin
+            report_error($sformatf({"TILE_STATUS[%0d] = 0x%08h (unicast queue level %0d, multicast %0d), HREADYOUT %b, ",
+                                    "around a %0.1f ns core reset, with no descriptor waiting"},
+                                   tile, value, value[18:16], value[22:20], vif.ahb_hreadyout, reset_length_ns));
+          end
+          wrong++;
+        end
+      end
+      vif.ahb_hsel = 1'b0;
+      vif.ahb_htrans = 2'b00;
+      @(posedge vif.clk_fab);
+      ahb.busy = 0;
+      if (wrong > 1) begin
+        report_error($sformatf("TILE_STATUS[%0d] showed a queue level in %0d of %0d fabric cycles around the core reset",
+                               tile, wrong, cycles));
+      end
+    endtask
+
+    // With the NoC clock at 2 ns, slower than the cluster clock, the reads of
+    // one tile pass the AR FIFO one at a time when rst_core_n falls just
+    // after a NoC edge. No read may be issued twice with the same ID and
+    // address (the memory checks).
+    task core_reset_slow_noc();
+      descriptor fill;
+      int issued;
+      noc_low_ns = 1.0;
+      noc_high_ns = 1.0;
+      axi_latency_min = 10;
+      axi_latency_max = 30;
+      repeat (4) @(posedge vif.clk_noc);
+      for (int k = 0; k < 3; k++) begin
+        issued = model.reads_issued;
+        fill = unicast_fill(k, 4, 32);
+        push_retry(fill);
+        wait_reads_issued(issued + 6 + 3 * k, 2000.0);
+        @(posedge vif.clk_noc);
+        #(0.1 + 0.4 * k);
+        core_reset_pulse(1.0, "after a core reset with the NoC clock at 2 ns");
+        wait_settled(10000.0, "reads open across a core reset with the NoC clock at 2 ns");
+      end
+      noc_low_ns = 0.416;
+      noc_high_ns = 0.417;
+      repeat (4) @(posedge vif.clk_noc);
+      push_retry(unicast_fill(0, 4, 4));
+      read_job(0, 4, 16);
+      wait_macs(5000.0, "fill after the NoC clock returned to 1.2 GHz");
     endtask
 
     // Core resets of one nanosecond while multicast beats stream in, each
@@ -1782,6 +2116,98 @@ package bench_program_pkg;
 
       lost_multicast_block();
       first_noc_cycle();
+      stale_beat_noc_reset();
+    endtask
+
+    // The return FIFO stands empty, its entries holding the beats of a fill
+    // of buffer 3, and a three-block multicast fill of buffer 2 waits on the
+    // memory, when rst_noc_n falls within 76 ps before a NoC edge with the
+    // next core edge late. The core side must not take an old entry for a
+    // beat, so the lost reads' blocks keep the data of the fill before. A
+    // later two-block fill makes the buffer FULL and every tile reads the old
+    // blocks. Three falls sweep the window, by the gap from the core edge
+    // before the fall to the NoC edge after it. Each round writes 18 beats
+    // into the FIFO after a NoC reset, so its pointers never stand at zero
+    // when the next reset falls.
+    task stale_beat_noc_reset();
+      real windows[3][2];
+      real core_period;
+      real next_noc;
+      real next_core;
+      real gap;
+      descriptor cut;
+      int errors;
+      windows = '{'{0.005, 0.025}, '{0.025, 0.045}, '{0.045, 0.070}};
+      axi_latency_min = 10;
+      axi_latency_max = 10;
+      measure_core_period(core_period);
+      foreach (windows[i]) begin
+        push_retry(multicast_fill(2, 3));
+        for (int t = 0; t < NUM_TILES; t++) begin
+          wait_full(t, 2);
+          release_job(t, 2);
+        end
+        push_retry(multicast_fill(3, 4));
+        for (int t = 0; t < NUM_TILES; t++) begin
+          wait_full(t, 3);
+          release_job(t, 3);
+        end
+        wait_macs(2000.0, "releases before the NoC reset");
+        axi_hold_beats = 1;
+        cut = multicast_fill(2, 3);
+        push_retry(cut);
+        while (cut.next_index < 3) begin
+          #2.0;
+        end
+        #20.0;
+
+        for (int cycle = 0; cycle < 2000; cycle++) begin
+          @(posedge vif.clk_noc);
+          next_noc = $realtime + noc_period_ns();
+          next_core = last_core_edge_ns + core_period;
+          while (next_core <= $realtime) begin
+            next_core += core_period;
+          end
+          gap = next_noc - next_core;
+          if (gap >= windows[i][0] && gap < windows[i][1]) begin
+            break;
+          end
+        end
+        if (gap < windows[i][0] || gap >= windows[i][1]) begin
+          report_error($sformatf("no core edge came %0.3f to %0.3f ns before a NoC edge", windows[i][0],
+                                 windows[i][1]));
+        end
+        #(next_core + gap / 2 - $realtime);
+        vif.rst_noc_n = 1'b0;
+        #10.0;
+        @(negedge vif.clk_noc);
+        vif.rst_noc_n = 1'b1;
+        axi_hold_beats = 0;
+        wait_settled(10000.0, "after the NoC reset with the return FIFO empty");
+
+        // the sweep of open reads ends within 300 cluster cycles
+        #(300 * CORE_PERIOD_NS + 16 * FAB_PERIOD_NS);
+        for (int t = 0; t < NUM_TILES; t++) begin
+          if (!model.failed_record[t][2]) begin
+            report_error($sformatf("tile %0d: the multicast fill of buffer 2 lost to the NoC reset should have failed", t));
+          end
+        end
+        for (int index = 0; index < 3; index++) begin
+          model.words_kept(cut, index);
+        end
+        clear_tiles(8'hFF);
+
+        errors = error_count;
+        push_retry(make(next_source(), 2, 1, 24'd0, 2, 3, 2, 1, 1, 0));
+        for (int t = 0; t < NUM_TILES; t++) begin
+          read_job(t, 2, 20);
+        end
+        wait_macs(10000.0, "old blocks after the NoC reset");
+        if (error_count != errors) begin
+          report_error($sformatf({"NoC reset %0.3f ns after a core edge and before a NoC edge: ",
+                                  "a block of buffer 2 whose read was lost did not keep its old data"}, gap / 2));
+        end
+      end
     endtask
 
     // The protocol model's case of a lost multicast read. A two-block
@@ -1947,6 +2373,73 @@ package bench_program_pkg;
       wait_settled(10000.0, "late fills");
 
       fab_reset_drop();
+      late_cut_pushes();
+    endtask
+
+    // Pushes of one-block fills to tile 3 whose data phase rst_fab_n cuts
+    // 1.7, 2.1 and 2.2 ns into its 2.5 ns, for 6 ns. Each is dropped: no read
+    // on AXI and no FULL. Pushed again after the reset, each runs once.
+    task late_cut_pushes();
+      real cuts[3];
+      descriptor cut[3];
+      bit error;
+      int waits;
+      int issued;
+      real core_period;
+      real data_end;
+      real next_core;
+      cuts = '{1.7, 2.1, 2.2};
+      axi_latency_min = 10;
+      axi_latency_max = 60;
+      wait_settled(10000.0, "before the late cuts");
+      measure_core_period(core_period);
+      foreach (cuts[i]) begin
+        cut[i] = unicast_fill(3, 4 + i, 1);
+        stage(cut[i]);
+        issued = model.reads_issued;
+
+        // A push slips past the reset when the core side sees its FIFO write
+        // before it sees the reset, so the push starts on a fabric edge after
+        // which no core edge comes between the cut and the data phase's end.
+        for (int cycle = 0; cycle < 1000; cycle++) begin
+          @(posedge vif.clk_fab);
+          data_end = $realtime + 2 * FAB_PERIOD_NS;
+          next_core = last_core_edge_ns + core_period;
+          while (next_core <= data_end) begin
+            next_core += core_period;
+          end
+          if (next_core > data_end + 0.01 && next_core < data_end - FAB_PERIOD_NS + cuts[i] + core_period - 0.01) begin
+            break;
+          end
+        end
+        fork
+          ahb.write(REG_PUSH, 32'h1, error, waits);
+          begin
+            wait (vif.ahb_hsel === 1'b1 && vif.ahb_htrans === 2'b10 && vif.ahb_haddr === REG_PUSH);
+            @(posedge vif.clk_fab);
+            #(cuts[i]);
+            vif.rst_fab_n = 1'b0;
+          end
+        join
+        model.fab_reset();
+        staged_known = 0;
+        #6.0;
+        vif.rst_fab_n = 1'b1;
+        model.full_events_open_ns = $realtime + 8 * FAB_PERIOD_NS + 10.0;
+        #300.0;
+        if (model.reads_issued != issued || cut[i].started) begin
+          report_error($sformatf("push cut %0.1f ns into its data phase by rst_fab_n was delivered: %s issued a read",
+                                 cuts[i], cut[i].name()));
+        end
+      end
+
+      allow_push_waits();
+      foreach (cut[i]) begin
+        push_expect(cut[i], PUSH_ACCEPTED);
+        read_job(3, 4 + i, 4);
+      end
+      wait_macs(10000.0, "fills pushed again after the cuts");
+      wait_settled(10000.0, "fills pushed again after the cuts");
     endtask
 
     // Pushes to queues that wait on a FULL buffer, the last one cut by a fab
@@ -2106,7 +2599,10 @@ package bench_program_pkg;
         reset_first_responses[t] = 0;
       end
 
-      @(negedge vif.clk_ref);
+      // The reset is asserted 3 ns after a reference edge. The PLL's model
+      // checks that its enable still changes only on a rising edge of clk_ref.
+      @(posedge vif.clk_ref);
+      #3.0;
       vif.rst_ref_n = 1'b0;
       wait_clock_stopped(5000.0);
       core_reset_seen();

@@ -16,8 +16,8 @@ module titania_tb;
   always #5.0 clk_ref = ~clk_ref;
 
   always begin
-    #0.416 clk_noc = 1'b1;
-    #0.417 clk_noc = 1'b0;
+    #(noc_low_ns) clk_noc = 1'b1;
+    #(noc_high_ns) clk_noc = 1'b0;
   end
 
   always #1.25 clk_fab = ~clk_fab;

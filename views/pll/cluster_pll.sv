@@ -70,6 +70,43 @@ module cluster_pll (
     end
   end
 
+  // Enable timing. The view gives enable 150 ps of setup and 80 ps of hold
+  // to the rising edge of ref_clk. Without delays a register changes on the
+  // edge, or a few picoseconds after it in the netlist runs, so a change
+  // within the hold time after a rising edge passes and any other fails.
+  // The check starts at the first edge that sees enable known, past
+  // power-up X and random start values, and holds in scan mode too.
+  localparam int ENABLE_HOLD_PS = 80;
+
+  longint rise_ps = -1;
+  bit     enable_checked = 1'b0;
+  logic   enable_seen = 1'bx;
+
+  always @(posedge ref_clk) begin
+    rise_ps = longint'($time);
+    if (enable === 1'b0 || enable === 1'b1) begin
+      enable_checked = 1'b1;
+    end
+  end
+
+  always @(enable) begin
+    if (enable_checked && (enable_seen === 1'b0 || enable_seen === 1'b1) && (enable === 1'b0 || enable === 1'b1)) begin
+      fork
+        check_enable_edge(longint'($time), enable);
+      join_none
+    end
+    enable_seen = enable;
+  end
+
+  // judged a picosecond later, once every event of the edge has run
+  task automatic check_enable_edge(longint changed_ps, logic value);
+    #1;
+    if (changed_ps - rise_ps > ENABLE_HOLD_PS) begin
+      $error("cluster_pll: enable changed to %b at %0d ps, %0d ps after the last rising edge of ref_clk",
+             value, changed_ps, changed_ps - rise_ps);
+    end
+  endtask
+
   // The output finishes its current high phase when it stops, then stays low.
   /* verilator lint_off ZERODLY */
   always begin
