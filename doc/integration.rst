@@ -301,9 +301,10 @@ operand ports hold their last values, and the core domain is reset without a
 clock.
 
 A domain in reset accepts no transfer at its ports, and the first cycle after
-its reset ends is a working cycle. A reset of one domain alone leaves the
-others running, except that a reference reset also resets the core domain
-through the PLL. The effects are listed in the Resets table of
+its reset ends is a working cycle, with the exceptions that the Resets section
+of :doc:`interface` lists. A reset of one domain alone leaves the others
+running, except that a reference reset also resets the core domain through
+the PLL. The effects are listed in the Resets table of
 :doc:`interface`. In short, a NoC reset loses the reads in flight and their
 buffers end EMPTY and failed. A fabric reset drops the descriptors that have
 not yet reached a tile queue. The testbench resets each domain alone in
@@ -512,7 +513,14 @@ programming, and ``PLL_CTRL`` should be left at that value. Software then:
    (result 2, a full queue, is retried later),
 #. waits for a buffer through ``STATUS[8]`` and ``ahb_irq``, or leaves that to
    the MAC sequencer, which sees ``op_sem_full``,
-#. reads ``TILE_STATUS`` after a failure and clears it with ``TILE_CLEAR``.
+#. reads ``TILE_STATUS`` after a failure and clears what it read by writing
+   that value back to the same register.
 
 The chip's AHB fabric must pass the two-cycle ERROR response of a refused push
 back to software.
+
+After a fab reset, software cannot tell whether a push answered OKAY in the
+last two fabric cycles before the reset reached its queue, because the queue
+levels do not count a descriptor that has already started. Software that does
+not know the fate of its last pushes has the core domain reset
+(``rst_core_n``), which empties every queue, and pushes again.

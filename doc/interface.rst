@@ -38,6 +38,15 @@ Clocks and resets
      - cluster clock forwarded to the MAC array of tile i, from the tile's
        south edge
 
+Functional operation is specified only with each clock at its listed
+frequency. No tolerance is verified. The testbench runs each clock at one
+fixed period (833 ps for ``clk_noc``, 2.5 ns for ``clk_fab`` and 10 ns for
+``clk_ref``, which gives 909 ps for the cluster clock), and timing sign-off
+uses the same periods. A slower clock is not allowed either, because the reset
+handshakes between the domains are sized for these ratios (the core domain's
+reset state, for example, is held for eight core cycles so that the 400 MHz
+fabric clock sees it).
+
 The cluster clock ``clk_core`` is made inside the block by the PLL at 1.1 GHz
 (909 ps) from ``clk_ref``. It is held low until the PLL reports lock. The four
 domains are asynchronous to each other. In scan mode (``scan_mode`` = 1) the
@@ -53,13 +62,15 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released after two edges of its own
-clock. The core reset is released one reference cycle after the cluster clock
+clock. Each reset must be held low for at least two cycles of its own clock.
+The core reset is released one reference cycle after the cluster clock
 starts, so the core domain is clocked while its reset is asserted.
-``op_ready`` rises on the third rising edge of ``clk_mac_ti`` after
-``rst_core_n`` rises while the cluster clock runs, and on the eleventh to
-thirteenth edge after the cluster clock starts when the reset was held by the
-PLL (the count follows the phase of the PLL output to the reference edge that
-takes lock). When lock
+``op_ready`` is low, and no response is driven, from the first edge of
+``clk_mac_ti`` after ``rst_core_n`` falls. It rises on the third rising edge
+of ``clk_mac_ti`` after ``rst_core_n`` rises while the cluster clock runs, and
+on the eleventh to thirteenth edge after the cluster clock starts when the
+reset was held by the PLL (the count follows the phase of the PLL output to
+the reference edge that takes lock). When lock
 falls the cluster clock stops at once, together with the
 forwarded MAC clocks, so the operand ports hold their last values until the
 clock runs again and the core reset acts on its first edges. The core reset is also asserted whenever the PLL is not locked. A domain whose reset is
@@ -72,10 +83,17 @@ asserted accepts no transfer at any port it owns.
      - what happens
    * - core
      - Tiles and the spine's core logic reset. Every semaphore goes EMPTY,
-       ``op_sem_full`` clears and ``op_ready`` falls. Descriptor queues and
-       the descriptor FIFO are emptied. An AR already presented on AXI stays
-       valid until accepted; then no new AR is issued until every read issued
-       before the reset has returned, and its R beats are accepted and dropped.
+       ``op_sem_full`` clears and ``op_ready`` falls. The SRAM contents are
+       kept, and fill words not yet written are lost. Descriptor queues and the
+       descriptor FIFO are emptied. An AR presented on AXI when the reset comes
+       stays valid until it is accepted. The NoC side sees the reset through a
+       two-stage synchronizer, so it may still take an AR from the AR FIFO and
+       present it on the first two rising edges of ``clk_noc`` after
+       ``rst_core_n`` falls (on the third, if the synchronizer resolves late).
+       Such an AR belongs to a read from before the reset. The R beats of
+       every read outstanding when the reset comes, and of every AR presented
+       after it, are accepted and dropped. Dropping ends only when no read is
+       outstanding and no AR is presented, and no new AR is issued until then.
        Writes to ``DESC_PUSH`` get an ERROR response with result 3 while the
        core domain is in reset.
    * - noc
@@ -95,18 +113,29 @@ asserted accepts no transfer at any port it owns.
        push is held in wait states for a few cycles until the core side has
        seen the fab reset end.
    * - ref
-     - The PLL control registers reset, which disables the PLL for the length
-       of the reset, so lock falls and the core domain is reset too. After the
-       reset the PLL relocks with the reset divider and the core domain starts
-       again.
+     - The PLL control registers reset. The PLL's enable changes only on a
+       rising edge of ``clk_ref``, so the PLL is disabled from the first
+       reference edge after ``rst_ref_n`` falls, within one reference cycle,
+       until the third reference edge after ``rst_ref_n`` rises. Lock falls and
+       the core domain is reset too. After the reset the PLL relocks with the
+       reset divider and the core domain starts again.
 
-At power-up the resets may be released in any order. A domain never reads a
-pointer, count or status bit of another domain while that domain is in reset:
-it treats a FIFO as empty (reader) or full (writer) and shows the other side
-as not ready.
+At power-up the resets may be released in any order. Each crossing between
+two domains closes when either domain is reset, and reopens only after both
+domains have left reset and each has seen the other acknowledge it. While a
+crossing is closed, its FIFO is empty to the reader and full to the writer,
+and neither side clears a pointer or count while the other side still reads
+it, so a domain never uses a pointer or count of another domain from before or
+during that domain's reset. A domain shows the other side as not ready while
+the other side is in reset, except that RREADY stays high while the core
+domain is in reset, so that the beats of reads issued before that reset are
+taken and dropped (see AXI4 read master).
 
-The first cycle after each reset ends is a working cycle: an operand request,
-an AHB access, or an AR/R handshake in that cycle is handled normally.
+The first cycle after each reset ends is a working cycle. An operand request,
+an AHB access, or an AR/R handshake in that cycle is handled normally, except
+that after a NoC reset ARVALID and RREADY stay low for up to 10 NoC cycles,
+and ARVALID for longer while the spine sweeps its lost reads (see AXI4 read
+master).
 
 Operand interface (south edge, tile i)
 --------------------------------------
@@ -225,8 +254,9 @@ eligible.
 
 A read is also answered with retry when one of its banks is withheld for
 writing in that cycle. A bank is withheld only while fill words are waiting
-for it: when its write queue holds three or more words, or when its oldest
-waiting word has waited 16 cycles. A withheld read does not count as a
+for it. It is withheld while its write queue holds three or more words, and
+for one cycle when its oldest waiting word has waited 16 cycles, a cycle in
+which that word is written. A withheld read does not count as a
 conflict. With no fill traffic for 24 cycles no bank is withheld, and the
 retry outcome of every read follows from the table above alone.
 
@@ -329,10 +359,11 @@ A descriptor is invalid, and is refused at the push with no read, when the
 source is not 64-byte aligned, the row length or row count is zero, or
 ``offset + row length x row count`` exceeds 64.
 
-Software must send every descriptor of one buffer fill through one queue, in
-order, with the post flag on the last. Two fills that each start on one queue
-and finish on the other wait on each other for ever: the heads of both
-queues then wait for a semaphore that the other queue holds.
+Software must push every descriptor of one buffer fill through one queue, in
+order, with the post flag on the last, and must queue no descriptor of
+another semaphore on that queue until the fill's posting descriptor is
+queued. Otherwise the heads of the two queues can each wait for a semaphore
+that the other queue holds FILLING, and neither fill completes.
 
 Each tile has a unicast queue and a multicast queue of four descriptors each.
 Descriptors of one queue start in order; the two queues are independent, so a
@@ -407,19 +438,28 @@ AXI4 read master
      - 1
      - second beat of a read
 
-After a NoC reset ARVALID and RREADY stay low until the core side has seen
-the reset end, which takes at most 12 NoC cycles after the NoC reset
-synchronizer releases; RREADY is then high, because the return FIFO is empty.
-No new AR is issued until the spine has swept its 256 marks of open reads, one
-a cluster cycle, which ends at most 300 cluster cycles after the NoC reset
-ends (142 NoC cycles were measured with nothing lost). The spine takes at most one read from a
-tile's port every six cycles and issues at most one AR every two cycles.
-
 A unicast read from tile t with tag g has ID ``{1'b0, t, g}``. Reads with
 different IDs may return in any order and their beats may interleave. Reads
 with one ID, including every multicast read, return in order, as AXI4
 requires. Bursts never cross a 4 KB boundary because they are aligned to 64
-bytes. RREADY is high while the return FIFO has room for four beats.
+bytes. RREADY is high while the return FIFO has room for four beats. The
+spine takes at most one read from a tile's port every six cycles and issues
+at most one AR every two cycles.
+
+After a NoC reset ARVALID and RREADY stay low until the core side has seen
+the reset end, which takes at most 10 NoC cycles after the NoC reset
+synchronizer releases (12 after ``rst_noc_n`` rises). RREADY is then high,
+because the return FIFO is empty. No new AR is issued until the spine has
+swept its 256 marks of open reads, one a cluster cycle, which ends at most 300
+cluster cycles after the NoC reset ends (142 NoC cycles were measured with
+nothing lost). A NoC reset during the sweep adds no lost read and the sweep
+runs on, so the bound counts from the end of the last NoC reset. A core reset
+ends the sweep.
+
+While the core domain is in reset, every R beat is dropped, and RREADY is
+high from the fourth NoC edge after ``rst_core_n`` falls at the latest.
+ARVALID is then high only for the reads from before the reset that the core
+row of the Resets table describes.
 
 Fill errors
 ~~~~~~~~~~~
@@ -542,15 +582,11 @@ Register map
      - one enable per ``STATUS`` bit, same positions
    * - 0x040 + 4t
      - ``TILE_STATUS[t]``
-     - RO
+     - see fields
      - 0
-     - [7:0] failed semaphores, [8] release error, [18:16] unicast queue
-       level, [22:20] multicast queue level, [31:24] FULL count (modulo 256)
-   * - 0x060
-     - ``TILE_CLEAR``
-     - WO
-     - 
-     - [7:0] one bit per tile: clears its failed and release error records
+     - [7:0] failed semaphores (W1C), [8] release error (W1C), [18:16]
+       unicast queue level (RO), [22:20] multicast queue level (RO), [31:24]
+       FULL count, modulo 256 (RO)
    * - 0x070
      - ``PLL_CTRL``
      - RW
@@ -562,7 +598,9 @@ Register map
      - 0
      - [0] lock
 
-``ahb_irq`` is high while any ``STATUS`` bit and its enable are both set.
+Bits outside the fields read zero and ignore writes. ``DESC_PUSH`` reads
+zero, and a read of ``DESC_PUSH`` pushes nothing. ``ahb_irq`` is high while
+any ``STATUS`` bit and its enable are both set.
 
 Pushing a descriptor
 ~~~~~~~~~~~~~~~~~~~~
@@ -600,29 +638,41 @@ is full. A push is also held in wait states while the four-entry descriptor
 FIFO is full. A slot is reserved from the accepted push
 until the descriptor starts in its tile, so an accepted descriptor can always
 be delivered and the FIFO between the domains never waits on a queue. The
-``TILE_STATUS`` queue levels count reserved slots. A push may be held in wait
-states for up to eight fabric cycles after a fab reset or a core reset ends.
+``TILE_STATUS`` queue levels count reserved slots. After a fab reset or a core
+reset a push may be held in wait states until the descriptor crossing has
+reopened, at most nine fabric cycles after ``rst_fab_n`` or ``rst_core_n``
+rises.
 
-A push meeting a core reset has a window in which either outcome is allowed:
-a push whose data phase ends within three fabric cycles after ``rst_core_n``
+A push meeting a core reset has a window in which either outcome is allowed.
+A push whose data phase ends within three fabric cycles after ``rst_core_n``
 falls may be answered OKAY and still be dropped by the reset, and a push
 within six fabric cycles after ``rst_core_n`` rises may still get result 3.
-A push whose data phase ``rst_fab_n`` cuts may still be answered OKAY, since
-the AHB registers reset on the next edge, and like every push not yet
-delivered it is dropped.
+The same holds for a loss of lock: a push whose data phase ends within one
+reference cycle and three fabric cycles after lock falls may be answered OKAY
+and still be dropped. A push whose data phase ``rst_fab_n`` cuts may still be
+answered OKAY, since the AHB registers reset on the next edge, and like every
+push not yet delivered it is dropped.
 
 Status from the tiles
 ~~~~~~~~~~~~~~~~~~~~~
 
 The failed, release error and FULL count fields are kept in the core domain
 and seen through synchronizers, so they show an event two to four fabric
-cycles after it. While the core domain is in reset, and until the crossing
-has reopened after it, these fields and ``STATUS[2]`` and ``STATUS[3]`` read
-zero. A ``TILE_CLEAR`` write clears the records within 16 fabric
-cycles; an event in the same window may be kept or cleared. A semaphore that
-ends EMPTY because it failed sets its bit in the failed field; a release error
-sets bit 8. A semaphore that becomes FULL while the fab domain is in reset, or
-in the eight fabric cycles after, may leave ``STATUS[8]`` clear.
+cycles after it. A semaphore that ends EMPTY because it failed sets its bit in
+the failed field, and a release error sets bit 8.
+
+Writing ``TILE_STATUS[t]`` clears each failed bit [7:0] and the release error
+bit [8] that is written as 1, within 16 fabric cycles. An event on a bit
+written as 1 that comes inside that window may be kept or cleared, and every
+other bit is kept.
+
+The queue levels read zero from the third fabric edge after ``rst_core_n``
+falls (the fourth, if a synchronizer resolves late) until the crossing has
+reopened, and so do the failed, release error and FULL count fields and
+``STATUS[2]`` and ``STATUS[3]``. After a fab reset they read zero until the
+crossing has reopened, at most nine fabric cycles after ``rst_fab_n`` rises.
+A semaphore that becomes FULL while the fab domain is in reset, or before the
+crossing has reopened after it, may leave ``STATUS[8]`` clear.
 
 PLL control
 ~~~~~~~~~~~
@@ -795,4 +845,8 @@ one read every two cycles. One read is two beats, so this matches the fill
 rate of one beat a cycle. Every
 port is registered inside the tile. A tile accepts at most one fill beat a
 cycle, and takes a beat in every cycle that ``fill_valid`` is high; it has no
-back-pressure on the fill port.
+back-pressure on the fill port. A beat may come in the cycle after its read
+request is taken.
+
+At the tile, ``op_ready`` rises on the third rising edge of ``clk_core`` after
+``rst_core_n`` rises.

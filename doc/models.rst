@@ -229,15 +229,16 @@ let the AXI slave answer the second AR at once. Every tile must see the error
 completion for block 0 before any beat of block 1, block 1 must land at its
 own place, and the semaphore must end EMPTY with a failed record.
 
-**Open fills.** A buffer filled by several descriptors must get all of them,
-the last with post, from one queue and one after another. Otherwise two
-queues can each hold a buffer that the other waits for. In the failing case a
-unicast descriptor on semaphore 0 and a multicast descriptor on semaphore 1,
-both without post, start. The next unicast descriptor (semaphore 1, post)
-waits for semaphore 1, the next multicast descriptor (semaphore 0, post) waits
-for semaphore 0, and the closing descriptors are queued behind them. This is
-a rule for software and for the testbench's descriptor generator, and the
-hardware does not detect it.
+**Open fills.** Software must push every descriptor of one buffer fill through
+one queue, in order, with the post flag on the last, and must queue no
+descriptor of another semaphore on that queue until the fill's posting
+descriptor is queued. Otherwise two queues can each hold a buffer that the
+other waits for. In the failing case a unicast descriptor on semaphore 0 and a
+multicast descriptor on semaphore 1, both without post, start. The next
+unicast descriptor (semaphore 1, post) waits for semaphore 1, the next
+multicast descriptor (semaphore 0, post) waits for semaphore 0, and the
+closing descriptors are queued behind them. This is a rule for software and
+for the testbench's descriptor generator, and the hardware does not detect it.
 
 **Lost reads stay lost.** The spine reuses a tag once its error completion is
 sent, so after a NoC reset the AXI slave must return no beat of a read

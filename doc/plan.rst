@@ -413,10 +413,13 @@ descriptors, so the join waited for a read that some tiles would not present.
 With completions, descriptors keep going, all tiles see the same completions
 in the same order, and the tiles stay in step.
 
-A core reset alone is handled on the NoC side. The NoC side finishes an AR
-already presented, counts the reads still outstanding (a count that no core
-reset clears), accepts and drops their R beats, and issues no new AR until the
-count is zero, so a returning beat cannot meet a reused tag.
+A core reset alone is handled on the NoC side, which sees it through a
+two-stage synchronizer and so may still take an AR from the AR FIFO until the
+synchronized reset arrives. Such an AR belongs to a read from before the
+reset. The NoC side finishes every AR presented, counts the reads still
+outstanding (a count that no core reset clears), accepts and drops their R
+beats, and issues no new AR until the count is zero and no AR is presented,
+so a returning beat cannot meet a reused tag.
 
 Clocking
 --------
@@ -483,20 +486,39 @@ ASAP7 scan flops have no asynchronous reset. Each tile synchronizes
 
 The lock bit, captured by a reference-domain register, drives the asynchronous
 input of the core reset synchronizer. Loss of lock thus resets the core domain
-even though its clock has stopped, and the synchronizer holds reset for two
-core edges after the clock starts, so the synchronous resets have taken effect
-before release.
+even though its clock has stopped. When the PLL locks again, the lock bit
+opens the clock gate and a second reference-domain register releases the core
+reset one reference cycle later, so about ten core edges pass in reset and
+every synchronous reset has taken effect before release. The PLL's enable pin
+is driven by a register on ``clk_ref`` as well, so it changes only on a
+reference edge, even when ``rst_ref_n`` is asserted between edges, and is
+timed against the PLL's setup and hold like the divider. The PLL is then
+disabled at most one reference cycle after the reference reset is asserted.
 
-The reset state of each domain (the synchronizer's first stage) is
-synchronized into each domain it talks to, and a crossing whose far side is in
-reset is treated as idle. Each asynchronous FIFO is reset as a whole when
-either side is in reset. The reader treats it as empty and the writer as full
-while the far side is in reset, so a pointer from a reset or unclocked side is
-never used. A side that enters reset keeps its pointers unchanged until the
-other side acknowledges, through a synchronizer, that it has stopped using
-them, and only then clears them. A Gray pointer that jumps to zero changes
-several bits at once and could be captured as a false level, so it must not
-change while the other side still reads it.
+Each pair of domains that share a crossing (fabric and core, core and NoC)
+runs a reset handshake, in which each side has a link flag and an
+acknowledge. A side stops using the crossing (its link falls) in its own
+reset, when it sees the other side's reset state, or when the other side's
+acknowledge falls. The reset state shown to the other domains is the
+synchronized reset of the fabric and NoC domains, and for the core domain a
+copy held for eight core edges, so that the fabric clock sees even a short
+core reset. While its link is down, a side treats its FIFO as empty (reader)
+or full (writer) and keeps its FIFO pointers. It clears them only when it
+sees, through a synchronizer, that the other side's acknowledge is low,
+because a side raises its acknowledge only while it uses the crossing or is
+about to. The core's Gray counts of delivered and started descriptors and of
+FULL posts, which the fabric side reads, restart from zero after a core reset
+at the same point. A Gray pointer or count that jumps to zero changes several
+bits at once and could be captured as a false level, so it must not change
+while the other side still reads it.
+
+After clearing, a side raises its acknowledge a few cycles later, which keeps
+it low long enough for the slower side to sample it, and its link rises when
+it also sees the other side's acknowledge high. The link therefore reopens only
+when both sides have cleared and each sees the other's acknowledge, and a reset
+of either side empties the crossing's FIFO as a whole. A FIFO's write side
+takes no write on the first edge of its own reset, before its link has fallen,
+so a push that a fabric reset cuts is never written.
 
 What a reset of each domain alone does at the ports is listed in the Resets
 table of :doc:`interface`.
