@@ -32,7 +32,7 @@ test:
 
 ci-function:
 	signoff run signoff/titania_smem.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/titania_smem.function
-	signoff run signoff/smem_tile.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/smem_tile.function
+	signoff run signoff/smem_tile.toml --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/smem_tile.function
 
 ci-tile: tile-ci
 

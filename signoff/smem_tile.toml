@@ -88,11 +88,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
+to = ["u_reset_sync.stage_n"]
 modes = ["func"]
 reason = "the core reset is asserted asynchronously and released by the tile's own reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "scan mode bypasses the reset synchronizer, so the reset port reaches the flops directly while the core reset is held inactive"
