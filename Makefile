@@ -47,6 +47,8 @@ ci-top: $(BUILD)/titania_smem/1_synth.v
 # Every step runs even when one before it fails; the target fails if any
 # did. Outside CI; the top's run needs most of the machine's memory.
 SIGNOFF_JOBS ?= 12
+# --record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := tile-check-final top-check-final tile-check-final-negative top-check-final-negative \
   top-placement-budgets top-placement-budgets-negative \
   scan-shift xcheck-netlist scan-shift-negative xcheck-netlist-negative xcheck xcheck-negative \
@@ -60,8 +62,8 @@ own-checks:
 signoff: views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/smem_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/titania_smem.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/smem_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/titania_smem.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) views-reports || status=1; \
 	$(MAKE) top-ir || status=1; \
 	$(MAKE) top-ir-negative || status=1; \
