@@ -53,6 +53,7 @@ set_propagated_clock [all_clocks]
 # mean arrival at the registers is known.
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+budget_tile_resets
 set_propagated_clock [all_clocks]
 check_top_constrained
 

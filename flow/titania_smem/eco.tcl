@@ -13,6 +13,7 @@ estimate_parasitics -placement
 puts "slack before the stage: [worst_slack -corner slow -max]"
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+budget_tile_resets
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -317,15 +318,7 @@ puts [format "setup with the tile pins at their budgets after the slew repair: %
   [worst_slack -corner slow -max]]
 sta::remove_delay_slew_annotations
 
-# Hold buffers gather in the rows over the tile pins they pad, where the
-# router could not reach every pin, so each keeps a free site either side.
-set hold_buffers [lmap inst [$block getInsts] {
-  if {![string match hold* [$inst getName]]} continue
-  $inst getName
-}]
-set_placement_padding -instances $hold_buffers -left 1 -right 1
 detailed_placement
-set_placement_padding -instances $hold_buffers -left 0 -right 0
 check_placement -verbose
 
 # The router keeps the wires of a net whose pins have moved, so the wires
@@ -345,7 +338,7 @@ global_route -end_incremental
 
 set signal_bottom [lindex [split $signal_layers -] 0]
 set signal_top [lindex [split $signal_layers -] end]
-# The hold buffers crowd the tile north pins, where one call can stop with
+# Hold buffers can crowd the tile north pins, where one call may stop with
 # markers left; a further call goes on from its wires.
 set markers 0
 for {set call 1} {$call <= 3} {incr call} {

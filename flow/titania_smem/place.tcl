@@ -2,6 +2,7 @@
 
 source flow/titania_smem/setup.tcl
 open_stage $build/3_pdn.odb
+budget_tile_resets
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

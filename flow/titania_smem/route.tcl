@@ -12,6 +12,7 @@ estimate_parasitics -placement
 puts "slack before the stage: [worst_slack -corner slow -max]"
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+budget_tile_resets
 set_propagated_clock [all_clocks]
 
 # Router settings that no OpenROAD command carries stand in tools/ and come

@@ -63,6 +63,20 @@ set spine_centre_width 220.0
 # regions of this width over their tiles (floorplan.tcl)
 set return_stage_width 80.0
 
+# Tile reset budget
+# The core reset and lock reach each tile's reset synchronizer within one
+# core period, and the tile's view counts its own part of that path against
+# its clock tree, which the bound ignores. The tile's part is about 200 ps
+# (three delay buffers before the clears among them) plus 18 ps of
+# recovery, so the flow holds the top's part to 600 ps. Without the budget
+# the path came out at 807 ps to tile 0's pin and 1,002 ps flat.
+set tile_reset_budget 600
+proc budget_tile_resets {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::tile_master"] -filter "lib_pin_name == rst_core_n"]
+  set_max_delay $::tile_reset_budget -ignore_clock_latency -from [get_clocks clk_ref] -to $pins
+  set_max_delay $::tile_reset_budget -ignore_clock_latency -from [get_ports rst_core_n] -to $pins
+}
+
 # port groups on the north edge, west to east around the PLL
 set axi_ports {axi_*}
 set ahb_ports {ahb_*}
@@ -154,6 +168,7 @@ proc open_corners {db} {
   set_dont_use $::env(FLOW_DONT_USE)
   read_db $db
   read_constraints $::env(FLOW_SDC)
+  budget_tile_resets
   source $::env(FLOW_RC)
 }
 
