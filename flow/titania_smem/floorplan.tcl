@@ -141,7 +141,7 @@ for {set index 1} {$index < $tile_count} {incr index} {
 # placement. Other cells may share the regions. Names are matched without
 # the escapes that the netlist's bracketed names carry, and each pattern
 # must name at least one clock gate.
-proc hold_in_region {name box patterns {register_patterns {}}} {
+proc hold_in_region {name box patterns} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
@@ -160,18 +160,6 @@ proc hold_in_region {name box patterns {register_patterns {}}} {
       fail_stage "no clock gate matches $pattern for the region $name"
     }
   }
-  foreach pattern $register_patterns {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isSequential] && [string match $pattern [string map {\\ {}} [$inst getName]]]} {
-        $group addInst $inst
-        incr found
-      }
-    }
-    if {!$found} {
-      fail_stage "no register matches $pattern for the region $name"
-    }
-  }
   lappend ::region_sizes $name [llength [$group getInsts]]
 }
 set region_sizes {}
@@ -181,12 +169,11 @@ set centre_x [expr {$margin + $core_width / 2}]
 hold_in_region spine_centre [list [expr {$centre_x - $spine_centre_width / 2}] $tile_top \
   [expr {$centre_x + $spine_centre_width / 2}] [expr {$pll_y - $pll_halo}]] $spine_centre_gates
 
-# Each side's second return stage stands over the middle of its four tiles'
-# fill pins, which lie in the west third of each tile, and its first stage
-# halfway between that and the root, so that no stage drives more than
-# about 250 um of wire. The stages' registers are held with their gates,
-# since the placer does not always pull them after the gate, and a stage
-# left by the root makes the fill bus to the end tiles miss their budgets.
+# The gate of each side's second return stage stands over the middle of its
+# four tiles' fill pins, which lie in the west third of each tile, and that
+# of its first stage halfway between that and the root, so that no stage
+# drives more than about 250 um of wire. Over the tiles' middles instead,
+# 27 um further east, the fill bus to tile 0 missed its budget by 5.6 ps.
 set fill_sum 0.0
 set fill_count 0
 foreach mterm [$tile getMTerms] {
@@ -209,9 +196,8 @@ foreach {side tiles_served} {0 {0 1 2 3} 1 {4 5 6 7}} {
   set first_x [expr {($centre_x + $second_x) / 2}]
   foreach {stage x} [list first $first_x second $second_x] {
     set patterns [list "u_return.g_side\\\[$side\\\].u_${stage}_gate*"]
-    set registers [list "u_return.g_side\\\[$side\\\].${stage}*"]
     hold_in_region return_${stage}_$side [list [expr {$x - $return_stage_width / 2}] $tile_top \
-      [expr {$x + $return_stage_width / 2}] $core_top] $patterns $registers
+      [expr {$x + $return_stage_width / 2}] $core_top] $patterns
   }
 }
 
