@@ -249,32 +249,53 @@ insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $sync_clock_pins
 # The last buffer of the reference registers' delay chain (cts.tcl) also
 # drives the PLL's reference pin, round the PLL's halo. With the 75.6 um
 # spine that wire left the registers' clock pins at 60.8 ps of slew at TT
-# against 60, so a clock buffer among the registers drives them alone and
-# the chain's last buffer keeps the PLL's pin.
+# against 60, so clock buffers among the registers drive them alone and the
+# chain's last buffer keeps the PLL's pin. The registers are gathered in
+# groups within 20 um of each other, a buffer to each group: the lock
+# registers move towards the tiles' reset distribution, and one buffer at
+# the centroid of all left them 70 um away at 77.5 ps.
 set ref_register_clock_pin [get_pins {u_pll_control.lock_release_q$_SDFF_PP0_/CLK}]
 if {[llength $ref_register_clock_pin] != 1} {
   fail_stage "clock pin of the PLL control's lock release register not found"
 }
-set ref_register_clock_pins {}
-set sum_x 0.0
-set sum_y 0.0
+set ref_register_groups {}
+set ref_register_count 0
 foreach pin [get_pins -of_objects [get_nets -of_objects $ref_register_clock_pin]] {
   if {[get_property $pin direction] ne "input"} continue
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   if {[[$inst getMaster] isBlock]} continue
-  lappend ref_register_clock_pins $pin
   set box [$inst getBBox]
-  set sum_x [expr {$sum_x + double([$box xMin]) / $dbu}]
-  set sum_y [expr {$sum_y + double([$box yMin]) / $dbu}]
+  set x [expr {double([$box xMin]) / $dbu}]
+  set y [expr {double([$box yMin]) / $dbu}]
+  set placed 0
+  for {set index 0} {$index < [llength $ref_register_groups]} {incr index} {
+    lassign [lindex $ref_register_groups $index] seed_x seed_y pins sum_x sum_y
+    if {abs($x - $seed_x) + abs($y - $seed_y) > 20.0} continue
+    lset ref_register_groups $index [list $seed_x $seed_y [concat $pins [list $pin]] \
+      [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    lappend ref_register_groups [list $x $y [list $pin] $x $y]
+  }
+  incr ref_register_count
 }
-set ref_register_count [llength $ref_register_clock_pins]
 if {$ref_register_count < 2} {
   fail_stage "$ref_register_count register clock pins beside the lock release register, expected more"
 }
-insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $ref_register_clock_pins \
-  -location [list [expr {$sum_x / $ref_register_count}] [expr {$sum_y / $ref_register_count}]] \
-  -buffer_name ref_register_clock_buffer -net_name ref_register_clock
-puts "reference registers on their own clock buffer: $ref_register_count"
+set group_index 0
+foreach group $ref_register_groups {
+  lassign $group seed_x seed_y pins sum_x sum_y
+  set count [llength $pins]
+  set suffix [expr {$group_index ? "_$group_index" : ""}]
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+    -buffer_name ref_register_clock_buffer$suffix -net_name ref_register_clock$suffix
+  puts [format "reference registers on clock buffer %s: %d at (%.1f, %.1f)" \
+    ref_register_clock_buffer$suffix $count [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  incr group_index
+}
 
 # lock synchronizer clears
 # In shift mode the lock register and the lock synchronizer share clk_ref.
