@@ -10,9 +10,8 @@ specified in :doc:`interface`, and the design in :doc:`plan`.
 The tile ``smem_tile`` is signed off. The top ``titania_smem`` is not: its
 whole sign-off run ends OPEN, with the static IR drop at the tiles left
 as a limit of the sign-off command's analysis and nothing else open
-(release 1.1, commit fdca48e, run record *Release 1.1: make signoff from a
-clean checkout*; the release 1.0 runs at commit 6a65d04 gave the same
-items). The top's run against the release bars fails on that
+(commit 06ee775, run record *RTL repairs after release 1.1*; releases 1.0
+and 1.1 gave the same items). The top's run against the release bars fails on that
 item. The Power section below gives the figures that stand in for it. The
 tile's one set of budgets holds at all eight placements, as the Views
 section says.
@@ -173,12 +172,10 @@ request tag), with every north output held 15 ps past the mean clock
 arrival and every operand output 20 ps, and 6 ns in shift mode (the plan's
 section on timing budgets gives the reasons). Our per-placement budget check
 holds each of the eight placements on the top's layout to that set, and its
-reports go with the budgets. On the layouts of release 1.1 every tile pin is
-inside its budget at every placement, with 13.1 ps to spare at setup (the
-fill bus of tile 7) and 5.1 ps at hold (the semaphore flags of tile 3) in
-the functional mode, and 1.1 ps at hold in shift mode (the scan outputs of
-tile 0). The run record *Release 1.1: make signoff from a clean checkout*
-gives the figures.
+reports go with the budgets. On the current layouts every tile pin is
+inside its budget at every placement, with 16.5 ps to spare at setup (the
+fill bus of tile 7) and 6.5 ps at hold (the read data of tile 3) in both
+modes. The run record *RTL repairs after release 1.1* gives the figures.
 
 The SDC files source ``/opt/signoff/sdc.tcl`` from the sign-off command for
 ``at_mean_arrival``, which counts a budget from the mean clock arrival at the
@@ -357,17 +354,16 @@ outside it.
      - 2%
      - 2%
 
-On the workload at SS each tile draws 114.6 mW by its own sign-off run, about
-5 W/mm² over its outline, and the cluster 928.8 mW by the top's (both in
-release 1.1's run, recorded in *Release 1.1: make signoff from a clean
-checkout*). Both are
+On the workload at SS each tile draws 114.5 mW by its own sign-off run, about
+5 W/mm² over its outline, and the cluster 928.2 mW by the top's (both in
+the run of commit 06ee775, recorded in *RTL repairs after release 1.1*). Both are
 estimates that err high: sign-off counts each SRAM at the power its
 typical-only view states (2.89 mW) plus the 4 mW at full access that the
-limits give it, 110.2 mW of each tile's 114.6 mW, and the PLL likewise at
+limits give it, 110.0 mW of each tile's 114.5 mW, and the PLL likewise at
 the 3 mW of its Liberty view plus the limits' 3 mW, 6 mW on ``VDDA``, so the
 ``VDDA`` drop errs high as well.
 
-The tile's own run reads 0.47% on ``VDD`` and 0.44% on ``VSS`` inside the
+The tile's own run reads 0.61% on ``VDD`` and 0.67% on ``VSS`` inside the
 tile. The top's drop at the tiles is the item that sign-off leaves open. Its
 analysis draws each tile's whole load (182 mA) at one node at the tile's
 centre, so the current runs along the tile's thin M6 pin bars to that node,
@@ -383,13 +379,13 @@ top-ir`` stands in for it, with the reports of both runs:
      - tiles at their pins (M6 ideal)
      - total at the tiles with the tile's own drop and the pin-bar bound
    * - ``VDD``
-     - 1.548%
+     - 1.561%
      - 0.314%
-     - 1.37%
+     - 1.51%
    * - ``VSS``
-     - 1.861%
+     - 1.866%
      - 0.228%
-     - 1.25%
+     - 1.48%
 
 The plan bounds the drop along the tile's M6 pin bars, between the top's via
 arrays and the tile's M5 straps, at 0.59%; neither analysis counts it.
@@ -463,7 +459,7 @@ are the spine's core, NoC, fabric and reference domains.
    * - 16
      - spine core domain
      - ``clk_ref``
-     - 3,600
+     - 3,603
    * - 17
      - spine NoC domain
      - ``clk_noc``
@@ -471,14 +467,14 @@ are the spine's core, NoC, fabric and reference domains.
    * - 18
      - spine fabric domain
      - ``clk_fab``
-     - 1,162
+     - 1,290
    * - 19
      - spine reference domain
      - ``clk_ref``
-     - 13
+     - 14
 
-The lengths are those of the release 1.1 layout, the same as at commit
-c5a2fa9 and at the first whole sign-off. The layout
+The lengths are those of the layout of commit 06ee775, whose RTL repairs
+added the TILE_STATUS clear and the registered PLL enable. The layout
 orders each chain by clock leaf after the tree is built, so the lengths can
 change with the layout, and the scan chain list handed over always matches it.
 

@@ -35,21 +35,21 @@ Levels and sizes
      - ``titania_smem``
      - once
      - 16,000
-     - 34,000 (33,064 measured, 15,478 synthesized)
+     - 35,000 (34,920 measured, 15,966 synthesized)
      - 8 ``smem_tile``, 1 ``cluster_pll``
    * - cluster
      -
      -
      - 216,000
-     - 257,000 (256,400 measured)
+     - 262,000 (261,344 measured)
      - 128 SRAMs, 1 PLL
 
 The specification estimates the cluster at about 216,000 cells, 128 SRAM
 macros and one PLL. With the bank count at its top of 16, the estimates
 were missed: scan flops, clock trees, port buffers and hold repair at both
-levels put the cluster 18.7% over, taps and fill aside, so the planned sizes
-are now the measured ones of the 75.6 um layout (release 1.1) rounded up to
-the next thousand.
+levels put the cluster 21.0% over, taps and fill aside, so the planned sizes
+are now the measured ones of the 75.6 um layout after the RTL repairs of
+commit ef8a68a rounded up to the next thousand.
 Each level has a sign-off configuration in ``signoff/``, and both are
 checked in two modes, functional (``func``) and scan shift (``shift``).
 
@@ -906,10 +906,10 @@ notes on closing (section "asap7, at 20,000 cells and more") give 1.3% for a
 mesh at 1.6 W/mm² with each rail's bumps 50 um apart, fed at the 16 um pad
 areas. Drop between bumps grows with power density and with the square of the
 pitch, so 50 um bumps would give about 2.8% here, and 40 um gives about 1.8%.
-The measured 114.6 mW a tile (5.1 W/mm², high for the SRAM reason above)
+The measured 114.5 mW a tile (5.1 W/mm², high for the SRAM reason above)
 would give 2.7% at 40 um on the same estimate. The top's own analysis with
-the tiles' loads at their pins reads 1.548% (VDD) and 1.861% (VSS) at its
-cells on the 75.6 um die (release 1.1), 1.559% and 1.872% on the 110 um one,
+the tiles' loads at their pins reads 1.561% (VDD) and 1.866% (VSS) at its
+cells on the 75.6 um die, 1.559% and 1.872% on the 110 um one of release 1.0,
 so the estimate is pessimistic for this mesh.
 VDD and VSS bumps therefore stand each on a pitch of 40 um or less, interleaved, fed at the pad area on wide M8 and M9 straps. The
 bump map is a committed part of the floorplan, and sign-off is fed only at

@@ -509,6 +509,36 @@ Area is standard-cell area (for the top, the spine's own cells).
      - 
      - 0
      - 
+   * - :doc:`rtl_repairs`
+     - tile
+     - ECO, GDS, after the scan relink mend
+     - ffc924d
+     - +1.2
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 5,114
+   * - :doc:`rtl_repairs`
+     - top
+     - ECO, GDS, layout 7
+     - 06ee775
+     - +34.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 5,274
+   * - :doc:`rtl_repairs`
+     - both
+     - make signoff from a clean clone: tile PASS, top OPEN (ir)
+     - 06ee775
+     - +35.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 5,274
 
 Records of decisions without a layout: :doc:`bench_random_start`,
 :doc:`mutants`. ``signoff.csv`` holds the figures of the last whole sign-off

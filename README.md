@@ -18,36 +18,35 @@ protocol models in `doc/models.rst` and the notes for chip integration in
 
 ## Status
 
-**Release 1.1 is commit fdca48e**: the top's spine cut from 110 to 75.6 um,
-so that the die is 1,294.11 x 231.12 um, 299,095 um² against a goal of
-300,000 (the limits allow 345,600), with the tile, its RTL, budgets and
-sign-off unchanged ([runs/spine_depth.rst](runs/spine_depth.rst)).
-`make signoff` ran in a fresh clone of it with an empty `build/`, 17:36 to
-20:37 UTC (181 minutes, peak 15.9 GB), and exited 0
-([runs/release_1_1.rst](runs/release_1_1.rst)). Release 1.0 is commit 6a65d04
-(110 um spine, 343,819 um², [runs/release.rst](runs/release.rst)) and still
-builds from that commit.
+**The current layout is commit 06ee775**: release 1.1's design with six RTL
+defects mended (reset crossings, the AR after a core reset, pushes cut by a
+reset, the aged fill word, TILE_STATUS and the PLL enable), both levels laid
+out again and signed off ([runs/rtl_repairs.rst](runs/rtl_repairs.rst)).
+`make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record` ran in a fresh clone of
+it with an empty `build/` and the locked limits beside it, 05:16 to 07:05 UTC
+on 2026-12-24 (109 minutes, peak 19.5 GB), and exited 0. Its figures are the
+ones in `runs/signoff.csv`. Release 1.1 is commit fdca48e
+([runs/release_1_1.rst](runs/release_1_1.rst)) and release 1.0 commit 6a65d04
+([runs/release.rst](runs/release.rst)); both still build from their commits.
 
 - The tile partition `smem_tile` is signed off: SIGNOFF PASS in that run,
-  28 checks passed, and `--release` on its layout: SIGNOFF PASS, 29 passed.
+  28 checks passed, the lock check among them.
 - The top level `titania_smem` is **not signed off**: SIGNOFF OPEN, 28
   checks passed, the static IR drop at the tiles open as a limit of the
-  command's analysis and nothing else (below).
-- In both runs of `make signoff` the lock check did not apply, since the
-  clone had no locked copy of the limits beside it; the tile's release run
-  and the top's whole run with `--record` on the same layout compared them
-  and passed, and CI compares them at every change. Under `--release` an open
-  item fails, so the top's release bar fails on that item alone, as at
-  release 1.0.
+  command's analysis and nothing else (below). Under `--release` an open
+  item fails, so the top's release bar would fail on that item alone; the
+  bar was not run on this layout.
 - Every own check passes in that run, each negative failing as it must.
 
-RTL freeze is declared at commit 1222424, the last change under `rtl/`. From
-then on an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit, and CI runs the coverage check with the
-other function checks.
+RTL freeze was declared at commit 1222424. The one RTL change since is commit
+ef8a68a, which mends six defects, five found by simulation at the ports and
+one beside the PLL's view, each with a test that fails on the frozen RTL
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)). An RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit, and
+CI runs mutants and coverage with the other function checks at both levels.
 
 Both levels meet their outline goals: the tile is 151.69 x 147.42 um
-(22,362 um² against 22,400) at 48.4% utilization of its core less the SRAMs,
+(22,362 um² against 22,400) at 48.8% utilization of its core less the SRAMs,
 and the top 1,294.11 x 231.12 um (299,095 um² against the goal of 300,000
 in `signoff/titania_smem.toml`, inside the limits' 345,600).
 
@@ -57,36 +56,40 @@ What stays open, as [signoff/pending](signoff/pending) lists it:
   analysis: it draws each tile's whole load at one node at the tile's
   centre, so the tile's 182 mA runs along its thin M6 pin bars to that node,
   while the tile's cells draw it all along the bars and the tile's own run
-  takes the bars as ideal. Tried again in the release 1.1 runs (sign-off
-  1.6d), it reads as before: 5.29% on `VDD` at `u_tile6` and 4.83% on `VSS`
-  at `u_tile0`. `make top-ir` stands in: 1.548% and 1.861% at the top's
-  cells, and with the tile's own drop and the plan's bound along the pin
-  bars 1.37% and 1.25% at the tiles, against 2% and 3% a rail.
+  takes the bars as ideal. Tried again in this run (sign-off 1.6d), it reads
+  as before: 5.29% on `VDD` at `u_tile6` and 4.83% on `VSS` at `u_tile0`.
+  `make top-ir` stands in: 1.561% and 1.866% at the top's cells, and with the
+  tile's own drop and the plan's bound along the pin bars 1.51% and 1.48% at
+  the tiles, against 2% and 3% a rail.
 
-Margins that are thin: the tile's setup at SS is +4.3 ps, and the tiles'
-scan outputs' hold in shift mode at their budget +1.1 ps at the worst
-placement (tile 0).
+Margins that are thin: the tile's setup at SS is +1.6 ps (a semaphore
+release input into its register), and the top's hold at FF +9.0 ps.
+
+A mutant that survives: of the top's 30 mutants drawn over all modules, one
+(`u_fab_link.ack_seen_low` with its own reset stuck off) survives, 29 caught
+against a bar of 26. Held in reset, the flag sets one fabric edge earlier,
+and the fabric link still waits for the core's acknowledge, which comes
+later, so no port-level test was found that shows it.
 
 A weakness that no check judges: the cluster clock gate's own clock pin
-reads 73.9 ps of slew at TT by the layout tool's timer, where the test clock
+reads 72.5 ps of slew at TT by the layout tool's timer, where the test clock
 mux drives it across some 70 um round the PLL's halo. Sign-off's slew item
-counts the 7,030 register clock pins, each at most 36.4 ps, and not the
+counts the 7,162 register clock pins, each at most 27.5 ps, and not the
 gate's.
 
 What the sign-off runs leave out, as their notes say:
 
 - DRC is run on a fifth of each die's 10 um windows, drawn by the command
   (624 of 3,120 at the top, 48 of 240 at the tile), and markers in rules
-  that the kit's stock blocks break too are not judged. A second draw of
-  each level with `--seed 2` (the top's on the release 1.1 layout, the
-  tile's on its unchanged layout at commit c5a2fa9) found nothing beyond
-  those rules either; the overlap of the two draws is not known. The SRAM
+  that the kit's stock blocks break too are not judged. A second draw with
+  `--seed 2` was made on release 1.1's layouts and found nothing beyond
+  those rules either; it was not repeated on the current layouts. The SRAM
   and the PLL are black boxes there and in LVS, taken as their LEF pins.
 - ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins,
   and the top's LVS traces the tiles to their pins without looking inside.
 - Power and IR drop rest on the SRAMs' and the PLL's stated power, and err
   high: sign-off counts each SRAM at its Liberty power (2.89 mW) plus the
-  4 mW of the limits, 110.2 mW of the tile's 114.6 mW, where the
+  4 mW of the limits, 110.0 mW of the tile's 114.5 mW, where the
   specification's 4 mW each would give 64 mW, and the PLL at its Liberty's
   3 mW plus the limits' 3 mW. Activity comes from a run without cell
   delays, so glitch power is left out.
@@ -94,14 +97,14 @@ What the sign-off runs leave out, as their notes say:
   read on the same parasitics as setup. Paths through the SRAM or the PLL
   rest on their typical-only views and are estimates.
 - Equivalence is proved with `scan_en` low only, and the scan outputs are
-  not compared. At the tile, 64 of 27,578 compare points of the RTL check
+  not compared. At the tile, 65 of 27,578 compare points of the RTL check
   (the semaphore counts among them) rest on 20,000 random cycles, not on a
   proof.
 - Crossings are checked for structure, and not in shift mode. Gray coding,
   pulse widths and data stability are left to the testbench.
 - Mutants that change only a RAM's idle pins, unused reads, word order or
   scan mode are set aside by rule without proof and others drawn in their
-  place (8 at the tile, 10 at the top).
+  place (8 at the tile, 11 at the top).
 
 The top's final database (`make top-final`) is the ECO's with rows laid
 through the band of the tiles and their channels, which the floorplan leaves
@@ -116,52 +119,52 @@ the routed tile (`make tile-final`, scaled down), committed under
 
 ## Targets and results
 
-Figures are from release 1.1's `make signoff` at commit fdca48e
-([runs/release_1_1.rst](runs/release_1_1.rst)): "own" marks the project's scripts
-in it, "sign-off" the `signoff` command's runs in it. The tile's figures
-equal release 1.0's. Figures that involve the SRAMs rest on their
-typical-only views and are estimates.
+Figures are from the `make signoff` run of commit 06ee775
+([runs/rtl_repairs.rst](runs/rtl_repairs.rst)): "own" marks the project's
+scripts in it, "sign-off" the `signoff` command's runs in it. Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +4.3 ps, hold +10.4 ps (FF), both modes | sign-off, tile |
-| cluster clock, flat across both levels | 909 ps | setup +31.3 ps (SS), hold +10.2 ps (FF), both modes | own flat timing |
-| all clocks at the top, with the tiles by their Liberty | met | setup +33.1 ps (SS), hold +10.2 ps (FF), both modes | sign-off, top |
-| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +106.9 ps (AXI ports +110.1 ps), clk_fab +1,101.3 ps (AHB ports +440.5 ps), clk_ref +8,608.5 ps | own `make top-path-classes`, the layout tool's timer |
-| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps its port registers within 18.6 ps of their mean clock arrival against 45 ps in the functional mode (20.9 ps in shift, against 500 ps) | sign-off |
-| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +13.1 ps (fill bus, tile 7), hold +5.1 ps (semaphore flags, tile 3) in the functional mode and +1.1 ps in shift (scan outputs, tile 0) | own `make top-placement-budgets` |
+| cluster clock, tile | 909 ps, SS, 5% OCV, 27/8 ps | setup +1.6 ps, hold +8.8 ps (FF), both modes | sign-off, tile |
+| cluster clock, flat across both levels | 909 ps | setup +39.0 ps (SS), hold +9.1 ps (FF), both modes | own flat timing |
+| all clocks at the top, with the tiles by their Liberty | met | setup +35.3 ps (SS), hold +9.0 ps (FF), both modes | sign-off, top |
+| NoC 1.2 GHz, fabric 400 MHz, reference 100 MHz | met, asynchronous | worst setup by class after the ECO: clk_noc +163.4 ps (AXI ports +89.8 ps), clk_fab +1,143.9 ps (AHB ports +428.6 ps), clk_ref +8,513.8 ps; PLL inputs against their view: setup +9,244.0 ps, hold +61.6 ps | own `make top-path-classes`, the layout tool's timer; own PLL-region script |
+| operand port budget | 590 ps at the top | met at the top's ports; the tile takes 670 ps in and 720 ps out, and keeps its port registers within 25.4 ps of their mean clock arrival against 45 ps in the functional mode (the same in shift, against 500 ps) | sign-off |
+| one set of tile budgets for all eight placements | every tile pin within its budget | met at every placement: setup +16.5 ps (fill bus, tile 7), hold +6.5 ps (read data, tile 3) in both modes | own `make top-placement-budgets` |
 | operand request to data | 6 cycles | 6 cycles | bench, workload run |
 | sustained operand issue | at least 90% | 100.0% | bench, workload run (sign-off bench check) |
-| cluster clock skew across the hierarchy | 100 ps | 89.0 ps (SS), 76.8 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
-| clock slew at register clock pins | 60 ps (sign-off's rule) | top 36.4 ps at TT, 0 of 7,030 pins over | sign-off, top |
-| partition utilization | 48% | 48.4% of the core less the SRAMs | own `make tile-check-final` |
+| cluster clock skew across the hierarchy | 100 ps | 75.3 ps (SS), 61.4 ps (FF), without derates, the two lock-synchronizer flops ahead of the cluster clock gate aside | own skew script |
+| clock slew at register clock pins | 60 ps (sign-off's rule) | top 27.5 ps at TT, 0 of 7,162 pins over; tile 31.9 ps, 0 of 8,669 | sign-off |
+| partition utilization | 48% | 48.8% of the core less the SRAMs | own `make tile-check-final` |
 | tile outline | at most 22,400 um² | 22,362 um², 151.69 x 147.42 um | sign-off goal, tile |
 | top outline | at most 345,600 um² (goal 300,000) | 299,095 um², 1,294.11 x 231.12 um | sign-off goal, top; own `make top-check-final` |
-| SLVT share | at most 32% of cells | tile 5.0%, top 17.2% | own floorplan checks |
-| cluster power | about 0.6 W and the spine (plan estimate) | 928.8 mW at SS on the workload: each tile 114.6 mW by its own run, 110.2 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
-| static IR drop, tile | 1% | VDD 0.47%, VSS 0.44% | sign-off, tile |
-| static IR drop, top cells | 2% | VDD 1.548%, VSS 1.861% | own `make top-ir` |
-| static IR drop, total at the tiles | 3% a rail | VDD 1.37% (tile 0.47%, top at the tile pins 0.314%, along the tile's M6 pin bars at most 0.59%); VSS 1.25% (0.437%, 0.228%, 0.587%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
+| SLVT share | at most 32% of cells | tile 5.7%, top 15.4% | own floorplan checks |
+| cluster power | about 0.6 W and the spine (plan estimate) | 928.2 mW at SS on the workload: each tile 114.5 mW by its own run, 110.0 mW of it the SRAMs at their Liberty power plus 4 mW each (an estimate that errs high) | sign-off, top |
+| static IR drop, tile | 1% | VDD 0.61%, VSS 0.67% | sign-off, tile |
+| static IR drop, top cells | 2% | VDD 1.561%, VSS 1.866% | own `make top-ir` |
+| static IR drop, total at the tiles | 3% a rail | VDD 1.51% (tile 0.61%, top at the tile pins 0.314%, along the tile's M6 pin bars at most 0.59%); VSS 1.48% (0.67%, 0.228%, 0.59%). Sign-off reads 5.29% and 4.83% at the tiles' centre nodes (open, a limit of its analysis) | tile sign-off + own `make top-ir` + the plan's bound |
 | static IR drop, PLL supply | 2% | 0.64% | sign-off, top |
-| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, input hold +67.1 ps, lock synchronized | own PLL-region script |
+| PLL region | 10 um keep-out, no wires over it, lock synchronized | 10.03 um, 0 wires, the enable among the 9 inputs checked against the view's 150/80 ps, lock synchronized | own PLL-region script |
 | scan | 20 chains, none ending on a synchronizer's first stage | 20 chains shift from X with no mismatch | own scan shift, routed netlists |
-| tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 21,907 logic cells; 27,917 placed | sign-off, tile; own floorplan check |
-| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,478 synthesized; 33,064 placed (release 1.0: 33,187) | sign-off, top; own floorplan check |
-| cluster cells | about 216,000 | 190,709 logic cells (sign-off's `all_levels_cells`); 256,400 placed, 18.7% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
-| mutants | 85% of all, 70% of control | tile 100% / 100%; top 100% (30 of 30) / 100% (20 of 20); sign-off set aside 8 (tile) and 10 (top) by rule without proof and drew others | sign-off |
+| tile cells | about 25,000 (limits: 50,000 planned, sign-off's bound 75,000) | 22,347 logic cells; 28,303 placed | sign-off, tile; own floorplan check |
+| top cells | about 16,000 (limits: 32,000 planned, sign-off's bound 48,000) | 15,966 synthesized; 34,920 placed (release 1.1: 33,064) | sign-off, top; own floorplan check |
+| cluster cells | about 216,000 | 194,717 logic cells (sign-off's `all_levels_cells`); 261,344 placed, 21.0% over the estimate, taps and fill aside | sign-off, top; own `make top-check-final` |
+| mutants | 85% of all, 70% of control | tile 100% (30 of 30) / 100%; top 96.7% (29 of 30, one survivor above) / 100% (20 of 20); sign-off set aside 8 (tile) and 11 (top) by rule without proof and drew others | sign-off |
 | coverage | 90% of lines and branches | tile 100% / 100%; top 100% / 100% | sign-off |
 | DRC, LVS | clean | clean at both levels (DRC on a fifth of each die's windows, 0 markers beyond the rules that stock blocks break; the SRAM and the PLL are black boxes taken as their LEF pins, and the top's LVS traces the tiles to their pins only) | sign-off |
 
-Thirteen crossings of the top's sign-off, listed as "other" in
+Fourteen crossings of the top's sign-off, listed as "other" in
 `signoff/titania_smem.toml`, are taken on their reasons and not verified by
 it. Nine are the operand pin groups: sign-off traces the forwarded MAC
 clocks back to `clk_ref` through the PLL's arc, so it counts each operand
 port and its tile register as two domains, though one clock times both. The
-other four are the asynchronous assertion of the reference, core, NoC and
-fabric resets, and the lock signal, whose loss clears the lock synchronizer
-at once, closes the cluster clock gate and asserts the core reset without a
-clock. At the tile, the core reset's path in shift mode, which bypasses the
-reset synchronizer, is listed the same way.
+other five are the asynchronous assertion of the reference, fabric, NoC and
+core resets, each listed with the registers and clock gates it reaches, and
+the lock signal, whose loss clears the lock synchronizer at once, closes the
+cluster clock gate and asserts the core reset without a clock. Every
+crossing entry names its targets. The tile's only entry, its reset into its
+reset synchronizer, is verified.
 
 ## Building and testing
 
